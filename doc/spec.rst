@@ -350,3 +350,68 @@ one register stage in each lane. Results return east on a result chain with
 one register in each lane: a lane puts its result onto the chain in the first
 cycle in which the position arriving from the west is empty, so the results of
 one generation ride distinct, consecutive positions, in lane order.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - clk
+     - clk
+     - 7.692 ns (130 MHz)
+     - every unit except ``ahb_bridge``
+   * - hclk
+     - hclk
+     - 20 ns (50 MHz), asynchronous to clk
+     - ``ahb_bridge`` and ``irq``
+   * - shift
+     - clk and hclk
+     - 40 ns (25 MHz), both driven in phase by the tester
+     - all scan flops
+
+The core reset ``rst_n`` is asserted asynchronously and released through the
+synchronizer in ``reset_ctrl``. The fabric reset ``hresetn`` resets the bridge
+directly, because AHB-Lite already releases it synchronously to ``hclk``; a
+synchronizer there would hold the bridge in reset for two cycles in which the
+bus can already issue a transfer that a slave cannot refuse. Either reset can be
+asserted alone, and the interface description gives each reset's effect and
+minimum length.
+
+Every memory wrapper registers the macro's inputs in flip-flops without an
+asynchronous reset, which take their idle value synchronously while the core
+reset is asserted. An asynchronous reset therefore never moves a macro pin
+between clock edges, and the steering memory keeps its contents through a core
+reset.
+
+The handshake request and acknowledge cross through ``sync_2ff``. The held
+address, write data and read data are qualified by them and change only while
+the handshake is idle. The core-alive flag and the interrupt source are
+synchronized into ``hclk``. Every crossing path is bounded by a maximum delay of
+one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan shift, reset synchronizer bypassed, clock gates open
+
+The block has full scan in eight chains, balanced within one flip-flop and
+stitched by location after the first global placement. The fabric-domain
+flip-flops head chain 7 and pass to the core flip-flops through a lockup latch
+(sg13g2_dllrq_1). No chain ends on the first stage of a synchronizer. Every
+solver lane and every accumulator lane has its own clock gate.
