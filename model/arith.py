@@ -5,6 +5,8 @@ bounds that the specification derives for its results, so an input or a
 change that breaks one fails loudly instead of wrapping.
 """
 
+import numpy as np
+
 CHANNELS = 16
 DIAG_ENTRIES = 8
 CROSS_TERMS = 120
@@ -283,6 +285,44 @@ def solve(L, r, a, trace=False, strict=True):
         return norm, zero_norm, dict(y=y, b=used_b, saturated=saturated,
                                      peak=peak)
     return norm, zero_norm
+
+
+def solve_many(L, r, vectors, strict=True):
+    """Forward substitution of many steering vectors at once, bit for bit as
+    solve(). Every intermediate stays below 2^57, so int64 is exact."""
+    a = np.asarray(vectors, dtype=np.int64)
+    assert a.ndim == 3 and a.shape[1:] == (CHANNELS, 2)
+    assert a.min(initial=0) >= STEER_MIN and a.max(initial=0) <= STEER_MAX
+    low = -(1 << 27)
+    high = (1 << 27) - 1
+    b_re = a[:, :, 0].copy()
+    b_im = a[:, :, 1].copy()
+    saturated = 0
+    norm = np.zeros(a.shape[0], dtype=np.int64)
+
+    for j in range(CHANNELS):
+        re_y = (b_re[:, j] * r[j]) >> 15
+        im_y = (b_im[:, j] * r[j]) >> 15
+        saturated += int(np.count_nonzero((re_y < low) | (re_y > high)))
+        saturated += int(np.count_nonzero((im_y < low) | (im_y > high)))
+        re_y = np.clip(re_y, low, high)
+        im_y = np.clip(im_y, low, high)
+        norm += (re_y * re_y + im_y * im_y) >> 10
+
+        for i in range(j + 1, CHANNELS):
+            re_l, im_l = L[(i, j)]
+            re_n = b_re[:, i] - ((re_l * re_y - im_l * im_y) >> 22)
+            im_n = b_im[:, i] - ((re_l * im_y + im_l * re_y) >> 22)
+            saturated += int(np.count_nonzero((re_n < low) | (re_n > high)))
+            saturated += int(np.count_nonzero((im_n < low) | (im_n > high)))
+            b_re[:, i] = np.clip(re_n, low, high)
+            b_im[:, i] = np.clip(im_n, low, high)
+
+    assert not (strict and saturated), 'solver state saturated'
+    assert norm.min(initial=0) >= 0 and norm.max(initial=0) < NORM_LIMIT
+    zero_norm = norm == 0
+    norm[zero_norm] = 1
+    return [int(v) for v in norm], [bool(v) for v in zero_norm]
 
 
 # brightness
