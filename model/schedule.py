@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+"""Modulo schedule of the solver lane and its package, rtl/capon_sched_pkg.sv."""
+
+import argparse
+import sys
+from pathlib import Path
+
+SIZE = 16
+SLOTS = 136
+SPAN_LIMIT = 2 * SLOTS
+STEER_WORDS = 8
+STEER_SPACING = 8
+DEFAULT_LAT = 4
+
+
+class ScheduleError(Exception):
+    pass
+
+
+def operations():
+    ops = []
+    for j in range(SIZE):
+        ops.append(("rsq", j, j))
+        for i in range(j + 1, SIZE):
+            ops.append(("mac", i, j))
+    return ops
+
+
+def predecessors(op):
+    kind, i, j = op
+    if kind == "rsq":
+        return [("mac", j, j - 1)] if j > 0 else []
+    deps = [("rsq", j, j)]
+    if j > 0:
+        deps.append(("mac", i, j - 1))
+    return deps
+
+
+def is_first(op):
+    kind, i, j = op
+    return j == 0
+
+
+def steering_element(op):
+    return op[1]
+
+
+def build(lat):
+    ops = operations()
+    successors = {op: [] for op in ops}
+    for op in ops:
+        for pred in predecessors(op):
+            successors[pred].append(op)
+
+    height = {}
+    for op in reversed(ops):
+        height[op] = max((height[s] + lat for s in successors[op]), default=0)
+    depth = {}
+    for op in ops:
+        depth[op] = max((depth[p] + lat for p in predecessors(op)), default=0)
+
+    # backward list scheduling from the sink rsq(15): at each time take the
+    # ready op that lies deepest, so the ops nearest the source keep the
+    # early slots that the previous generation's tail leaves free
+    tie_breaks = [
+        lambda op: 0,
+        lambda op: op[1],
+        lambda op: -op[1],
+        lambda op: op[2],
+        lambda op: -op[2],
+    ]
+    for last in range(height[ops[0]], SPAN_LIMIT):
+        for tie in tie_breaks:
+            times = backward(ops, successors, depth, lat, last, tie)
+            if times is not None:
+                return times
+    raise ScheduleError(f"no schedule within {SPAN_LIMIT} cycles for LAT {lat}")
+
+
+def backward(ops, successors, depth, lat, last, tie):
+    times = {}
+    used = [False] * SLOTS
+    remaining = list(ops)
+    for t in range(last, -1, -1):
+        if not remaining:
+            break
+        if used[t % SLOTS]:
+            continue
+        ready = [
+            op for op in remaining
+            if depth[op] <= t
+            and all(s in times and times[s] - lat >= t for s in successors[op])
+        ]
+        if not ready:
+            continue
+        op = max(ready, key=lambda o: (depth[o], tie(o)))
+        times[op] = t
+        used[t % SLOTS] = True
+        remaining.remove(op)
+    if remaining:
+        return None
+    return times
+
+
+def steering_slots(times):
+    slots = []
+    earliest = 0
+    for w in range(STEER_WORDS):
+        uses = [
+            times[op] for op in times
+            if is_first(op) and steering_element(op) in (2 * w, 2 * w + 1)
+        ]
+        start = max(max(uses) + 1, earliest)
+        slots.append(start)
+        earliest = start + STEER_SPACING
+    return slots
+
+
+def check(times, steer, lat):
+    errors = []
+
+    by_slot = {}
+    for op, t in times.items():
+        if not 0 <= t < SPAN_LIMIT:
+            errors.append(f"{op} at time {t} is outside 0 to {SPAN_LIMIT - 1}")
+        by_slot.setdefault(t % SLOTS, []).append(op)
+    for slot in range(SLOTS):
+        held = by_slot.get(slot, [])
+        if len(held) != 1:
+            errors.append(f"slot {slot} holds {len(held)} ops: {held}")
+    if len(times) != SLOTS:
+        errors.append(f"{len(times)} ops scheduled, {SLOTS} expected")
+
+    for op in operations():
+        if op not in times:
+            errors.append(f"{op} is not scheduled")
+            continue
+        for pred in predecessors(op):
+            gap = times[op] - times[pred]
+            if gap < lat:
+                errors.append(f"{pred} -> {op}: {gap} cycles, LAT is {lat}")
+
+    for op, t in times.items():
+        if is_first(op) and t >= SLOTS:
+            errors.append(f"{op} reads the staging register but is late (time {t})")
+
+    if len(steer) != STEER_WORDS:
+        errors.append(f"{len(steer)} steering slots, {STEER_WORDS} expected")
+    for w, start in enumerate(steer):
+        if start + STEER_SPACING - 1 > SLOTS - 1:
+            errors.append(f"steering word {w} loads past the period (slot {start})")
+        for op, t in times.items():
+            if is_first(op) and steering_element(op) // 2 == w and t >= start:
+                errors.append(f"steering word {w} at slot {start} overwrites {op} at {t}")
+    for a in range(len(steer)):
+        for b in range(a + 1, len(steer)):
+            if abs(steer[a] - steer[b]) < STEER_SPACING:
+                errors.append(f"steering slots {a} and {b} are closer than {STEER_SPACING}")
+
+    if errors:
+        raise ScheduleError("\n".join(errors))
+
+
+def table(times):
+    slot_op = {}
+    for op, t in times.items():
+        slot_op[t % SLOTS] = (op, t)
+    return [slot_op[s] for s in range(SLOTS)]
+
+
+def array(name, width, values, per_line=16):
+    kind = "logic" if width == 1 else f"logic [{width - 1}:0]"
+    lines = []
+    for start in range(0, len(values), per_line):
+        chunk = values[start:start + per_line]
+        lines.append("    " + ", ".join(f"{width}'d{v}" for v in chunk))
+    body = ",\n".join(lines)
+    return f"  localparam {kind} {name} [{len(values)}] = '{{\n{body}\n  }};\n"
+
+
+def package(times, steer, lat):
+    rows = table(times)
+    span = max(times.values()) + 1
+    rsq = [1 if op[0] == "rsq" else 0 for op, _ in rows]
+    row_i = [op[1] for op, _ in rows]
+    col_j = [op[2] for op, _ in rows]
+    late = [1 if t >= SLOTS else 0 for _, t in rows]
+    first = [1 if is_first(op) else 0 for op, _ in rows]
+
+    fac_l = []
+    for i in range(SIZE):
+        fac_l.append([times[("mac", i, j)] % SLOTS if i > j else 0 for j in range(SIZE)])
+    fac_r = [times[("rsq", j, j)] % SLOTS for j in range(SIZE)]
+
+    text = "// generated by model/schedule.py, do not edit\n"
+    text += "package capon_sched_pkg;\n\n"
+    text += f"  localparam int SLOTS = {SLOTS};\n"
+    text += f"  localparam int LAT = {lat};\n"
+    text += f"  localparam int SPAN = {span};\n\n"
+    text += array("SLOT_RSQ", 1, rsq) + "\n"
+    text += array("SLOT_I", 4, row_i) + "\n"
+    text += array("SLOT_J", 4, col_j) + "\n"
+    text += array("SLOT_LATE", 1, late) + "\n"
+    text += array("SLOT_FIRST", 1, first) + "\n"
+
+    lines = []
+    for i in range(SIZE):
+        lines.append("    '{" + ", ".join(f"8'd{v}" for v in fac_l[i]) + "}")
+    text += "  localparam logic [7:0] FAC_SLOT_L [16][16] = '{\n" + ",\n".join(lines) + "\n  };\n\n"
+    text += array("FAC_SLOT_R", 8, fac_r) + "\n"
+    text += array("STEER_SLOT", 8, steer)
+    text += "\nendpackage\n"
+    return text
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lat", type=int, default=DEFAULT_LAT,
+                        help="lane dependency distance the schedule is built for")
+    parser.add_argument("--check-lat", type=int,
+                        help="dependency distance to check against (default: --lat)")
+    parser.add_argument("--output", type=Path,
+                        default=Path(__file__).resolve().parent.parent / "rtl" / "capon_sched_pkg.sv")
+    parser.add_argument("--no-write", action="store_true", help="check and print only")
+    args = parser.parse_args(argv)
+
+    check_lat = args.check_lat if args.check_lat is not None else args.lat
+    try:
+        times = build(args.lat)
+        steer = steering_slots(times)
+        check(times, steer, check_lat)
+    except ScheduleError as error:
+        print(f"schedule check failed:\n{error}", file=sys.stderr)
+        return 1
+
+    span = max(times.values()) + 1
+    late = sum(1 for t in times.values() if t >= SLOTS)
+    print(f"LAT {args.lat}, span {span}, late ops {late}, steering slots {steer}")
+    if not args.no_write:
+        args.output.write_text(package(times, steer, args.lat))
+        print(f"wrote {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
