@@ -42,11 +42,11 @@ STEER_BASE = 0x8000
 STEER_END = 0xC000
 ID_CODE = 0xCA9011
 
-# The interface description gives no reset values yet. These are the
-# smallest legal settings, so a frame started after reset is well defined.
+# The interface description gives no reset values yet. These are legal
+# settings, so a frame started straight after reset is well defined.
 RESET_WIN_START = 0
 RESET_PULSES = 1
-RESET_LOAD = 1
+RESET_LOAD = 0x0100
 
 
 @dataclass
