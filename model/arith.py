@@ -404,6 +404,11 @@ def rsqrt_word(r):
     return r
 
 
+def diag_word(value):
+    assert 0 <= value < (1 << 23)
+    return value
+
+
 def steer_word(element):
     re, im = element
     return to_unsigned(re, 16) | (to_unsigned(im, 16) << 16)
@@ -411,3 +416,21 @@ def steer_word(element):
 
 def steer_element(word):
     return (to_signed(word, 16), to_signed(word >> 16, 16))
+
+
+def loaded_words(loaded):
+    """The loaded matrix as the loading unit streams it: 16 diagonals, then
+    the cross terms in order of c."""
+    words = [diag_word(v) for v in loaded['diag']]
+    words.extend(factor_word(entry) for entry in loaded['cross'])
+    return words
+
+
+def factor_words(factor):
+    """Factor words by solver operation, ('rsq', j, j) or ('mac', i, j)."""
+    words = {}
+    for j in range(CHANNELS):
+        words[('rsq', j, j)] = rsqrt_word(factor['r'][j])
+        for i in range(j + 1, CHANNELS):
+            words[('mac', i, j)] = factor_word(factor['L'][(i, j)])
+    return words

@@ -186,16 +186,43 @@ def test_zero_steering_vector():
     assert (word >> 34) & 1 == 1
 
 
-def test_random_gates_stay_within_widths():
+def weak_directions(snapshots):
+    x = np.array([[complex(*v) for v in s] for s in snapshots])
+    _, vectors = np.linalg.eigh(x.T @ x.conj())
+    out = [alternating_vector(), [(-32768, -32768)] * 16]
+    for n in range(3):
+        v = vectors[:, n] / np.abs(vectors[:, n]).max()
+        for scale in (1.0, 1.414):
+            out.append([(max(-32768, min(32767, round(e.real * scale * 32767))),
+                         max(-32768, min(32767, round(e.imag * scale * 32767))))
+                        for e in v])
+    return out
+
+
+def test_widths_on_extreme_and_random_gates():
     rng = random.Random(4)
-    for _ in range(30):
-        pulses = rng.choice([1, 2, 8, 15, 16, 64])
-        amplitude = rng.choice([1, 4, 300, 2048])
-        snapshots = [random_snapshot(rng, amplitude) for _ in range(pulses)]
-        load_f = rng.choice([1, 2, 65535])
-        vectors = [alternating_vector(), cm.plane_wave(rng.uniform(-1, 1))]
-        loaded, factor, pixels = run_gate(snapshots, load_f, vectors)
-        check_widths(factor_peaks(factor, pixels))
+    cases = [[[(-2048, -2048)] * 16] * 255, [[(-2048, -2048)] * 16],
+             [[(1, 0)] * 16], [[(1, 1)] * 16], [[(1, 0)] + [(0, 0)] * 15]]
+    for _ in range(20):
+        pulses = rng.choice([1, 2, 4, 8, 15, 16, 17, 64])
+        amplitude = rng.choice([1, 3, 100, 2048])
+        cases.append([random_snapshot(rng, amplitude) for _ in range(pulses)])
+
+    worst = dict(partial=0, factor=0, rsqrt=0, y=0, state=0, norm=0)
+    exponents = []
+    for load_f in (1, 2, 64, 65535):
+        for snapshots in cases:
+            loaded, factor, pixels = run_gate(snapshots, load_f,
+                                              weak_directions(snapshots))
+            peaks = factor_peaks(factor, pixels)
+            check_widths(peaks)
+            worst = {key: max(worst[key], peaks[key]) for key in worst}
+            exponents.extend(p['exponent'] for p in pixels)
+    limits = dict(partial=27, factor=23, rsqrt=24, y=27, state=27, norm=44)
+    for key, bits in limits.items():
+        print('%s: peak %d, limit 2^%d, margin %.2f' % (
+            key, worst[key], bits, 2.0 ** bits / worst[key]))
+    print('exponent: %d to %d' % (min(exponents), max(exponents)))
 
 
 # reciprocal square root and reciprocal
@@ -537,6 +564,18 @@ def test_continuous_mode_takes_settings_at_frame_start():
     assert not model.irq
     with pytest.raises(AssertionError):
         model.frame(beats)
+
+
+def test_word_layouts():
+    assert arith.factor_word((-1, 1)) == 0x000001FFFFFF
+    assert arith.steer_word((-2, 3)) == 0x0003FFFE
+    assert arith.steer_element(0x0003FFFE) == (-2, 3)
+    even, odd = (-2048, 2047), (1, -1)
+    word = cm.pack_beat(even, odd)
+    assert word == 0xFFF001_7FF800
+    assert cm.unpack_beat(word) == (even, odd)
+    assert arith.unpack_pixel_word(arith.pixel_word(9, 200, 1, 0, -23, 5)) == \
+        dict(gate=9, pixel=200, gate_flag=1, zero_norm=0, exponent=-23, mantissa=5)
 
 
 def test_zero_norm_pixels_are_flagged():
