@@ -210,6 +210,7 @@ def test_widths_on_extreme_and_random_gates():
 
     worst = dict(partial=0, factor=0, rsqrt=0, y=0, state=0, norm=0)
     exponents = []
+    clamps = 0
     for load_f in (1, 2, 64, 65535):
         for snapshots in cases:
             loaded, factor, pixels = run_gate(snapshots, load_f,
@@ -217,12 +218,14 @@ def test_widths_on_extreme_and_random_gates():
             peaks = factor_peaks(factor, pixels)
             check_widths(peaks)
             worst = {key: max(worst[key], peaks[key]) for key in worst}
+            clamps += factor['clamp']
             exponents.extend(p['exponent'] for p in pixels)
     limits = dict(partial=27, factor=23, rsqrt=24, y=27, state=27, norm=44)
     for key, bits in limits.items():
         print('%s: peak %d, limit 2^%d, margin %.2f' % (
             key, worst[key], bits, 2.0 ** bits / worst[key]))
-    print('exponent: %d to %d' % (min(exponents), max(exponents)))
+    print('exponent: %d to %d, clamped gates %d of %d' % (
+        min(exponents), max(exponents), clamps, 4 * len(cases)))
 
 
 # reciprocal square root and reciprocal
@@ -333,7 +336,12 @@ def relative_errors(rng, pulses, load_f, amplitude, trials, sources=2):
     (64, 1, 200.0, 5e-3),
     (16, 655, 50.0, 6e-3),
     (15, 4096, 200.0, 3e-3),
-    (4, 64, 200.0, 0.1),
+    (15, 256, 200.0, 0.02),
+    (15, 64, 200.0, 0.1),
+    (15, 1, 200.0, 4.0),
+    (4, 256, 200.0, 0.025),
+    (4, 64, 200.0, 0.07),
+    (4, 1, 200.0, 1.5),
 ])
 def test_brightness_against_double(pulses, load_f, amplitude, limit):
     errors = relative_errors(random.Random(pulses * 7 + load_f), pulses,
