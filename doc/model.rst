@@ -362,3 +362,8 @@ Open points
    had a clamped pivot, when any gate was all zero or never written, and when
    any pixel had a zero norm. The interface description names the bits
    without saying this.
+7. The squared norm N is taken as the sum of the terms
+   ((re y(j))^2 + (im y(j))^2) >> 10, each shifted on its own, following the
+   rule that every product term is shifted once. A shift of the whole sum would
+   give a result up to 15 larger. The proposal is that the specification say
+   so beside the formula, as it does for the factorization.
