@@ -128,6 +128,11 @@ A(i, j) = normalized R(i, j) for i > j and A(k, k) = normalized R(k, k) + lambda
 which lies in [lambda, 2^23). A has the scale 2^-22: the real value is the
 integer times 2^-22, so the loaded diagonal lies below 2.0.
 
+A gate with fewer snapshots than channels has pivots that lie within a few LSB
+of lambda when F is small, and its image is then coarse (relative errors up to
+2.6 at F = 1 with 15 pulses). With PULSES below 16, F should be at least 256,
+which keeps the error below 2%.
+
 Factorization
 ~~~~~~~~~~~~~
 
@@ -175,8 +180,14 @@ followed by two Newton-Raphson steps.
 
 5. r = (Y << 4) >> e.
 
-Y never exceeds 2^22, so r fits 24 unsigned bits. The relative error of the
-seed is at most about 6%, and after two steps it is below 5 * 10^-5.
+Y never exceeds 2^22, so r fits 24 unsigned bits. Over every input the seed
+lies up to 8.9% above the exact value (the logarithm and the antilogarithm of
+the approximation err in the same direction), and after the two steps r lies
+up to 2.45 * 10^-4 below 2^26 / sqrt(d). Two steps are what the 17-cycle column
+recursion allows (each step is three dependent products of about two cycles
+each at the slow corner). The error acts as a slightly smaller pivot and
+dominates the brightness error, which stays below 2.2 * 10^-3 relative to a
+double-precision computation over the model's random gates.
 
 Forward substitution
 ~~~~~~~~~~~~~~~~~~~~
