@@ -205,8 +205,9 @@ and the scale 2^-15. For each pixel:
      re = re L re y - im L im y and im = re L im y + im L re y, each part
      shifted once and the result saturated to 28-bit signed.
 
-3. N = sum over j of ((re y(j))^2 + (im y(j))^2) >> 10, an unsigned integer of
-   at most 44 bits with the scale 2^-20.
+3. N = sum over j of ((re y(j))^2 + (im y(j))^2) >> 10, each of the 16 terms
+   shifted on its own, an unsigned integer of at most 44 bits with the scale
+   2^-20.
 4. If N = 0, N = 1 and the pixel is flagged ``zero_norm``.
 
 With \|a(i)\| below sqrt(2) and pivots of at least lambda, \|y\|^2 stays below
