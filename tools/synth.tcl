@@ -1,0 +1,46 @@
+# gatesyn script: gatesyn tools/synth.tcl OUT_DIR THREADS RTL_FILES...
+set out [lindex $argv 0]
+set threads [lindex $argv 1]
+set sources [lrange $argv 2 end]
+
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+set_thread_count $threads
+
+# slow corner, macros last
+read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef $stdcell/lef/sg13g2_tech.lef
+read_lef $stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+
+# scan flops, lockup latches and delay cells come from the layout flow
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# registers
+# keep every register under its own name and polarity, so that the netlist matches the RTL register by
+# register and the scan swap finds plain flops
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set_reset_inputs {rst_n hresetn}
+read_rtl -top capon $sources
+read_sdc -read_dir /opt/signoff constraints/capon_func.sdc
+
+# clock gates
+# the wrappers' sg13g2_slgcp_1 cells stay as instantiated; none are inferred
+set_dont_touch [get_cells -quiet -hierarchical *u_cell*]
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/synth_cells.txt
+report_estimate -path_count 20 > $out/synth_estimate.txt
+report_checks -path_count 20 -format full > $out/synth_paths.txt
+write_netlist $out/synth.v
