@@ -1,0 +1,2 @@
+source flow/setup.tcl
+write_verilog $::env(FLOW_OUTPUT)

@@ -1,0 +1,31 @@
+source flow/setup.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# SRAM clocks
+# the tree takes every SRAM clock pin about 0.7 ns early; until the tree exists that is modelled as a
+# negative latency on those pins
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_latency -0.7 $sram_clocks
+
+# first placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+
+# repair and legalize
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+flow_hook place
+set stage place
+source flow/report.tcl
+write_db $build/place.odb
+write_def $build/place.def

@@ -1,0 +1,64 @@
+# design
+set design capon
+set site CoreSite
+set stdcell_masters {sg13g2_*}
+set cov_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set fac_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set stv_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# floorplan
+# utilization is standard-cell area over the core less the macros and their halos
+set utilization 0.56
+set die_height 1220.0
+set core_margin_x 3.84
+set core_margin_y 3.78
+set macro_halo 10.0
+set east_minimum 300.0
+set die_area_limit 7.0e6
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+
+# scan
+set scan_chains 8
+set scan_flop_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_master sg13g2_dllrq_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set scan_bin_width 60.0
+
+# placement
+set place_density 0.68
+set place_seed 1
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set dont_use {sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr_1 sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,24 @@
+"""Streams a DEF to GDS with the kit's cell and SRAM layouts: klayout -zz -r scripts/gds.py -rd def_file=D -rd gds_file=G"""
+import os
+
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+srams = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+technology = pya.Technology()
+technology.load(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyt"))
+
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+                    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + [
+    os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in srams]
+lefdef.read_lef_with_def = False
+lefdef.map_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
+lefdef.macro_resolution_mode = 1
+lefdef.macro_layout_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + [
+    os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in srams]
+
+layout = pya.Layout()
+layout.read(def_file, options)
+layout.write(gds_file)
