@@ -1,0 +1,74 @@
+module pix_out (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        res_valid_in,
+  input  logic [47:0] res_data_in,
+
+  output logic [47:0] pix_data,
+  output logic        pix_valid,
+  input  logic        pix_ready,
+
+  output logic        pix_push,
+  output logic [5:0]  fifo_free
+);
+
+  localparam int DEPTH = 32;
+
+  logic [47:0] store [DEPTH];
+  logic [4:0]  write_ptr;
+  logic [4:0]  read_ptr;
+  logic [5:0]  count;
+
+  logic        push;
+  logic        pop;
+  logic [4:0]  read_next;
+  logic [5:0]  count_next;
+
+  // The sequencer starts a generation only when every result in flight has
+  // room, so a push is never refused. One that would overflow is dropped.
+  assign pop        = pix_valid & pix_ready;
+  assign push       = res_valid_in & ((count != 6'(DEPTH)) | pop);
+  assign read_next  = pop ? read_ptr + 5'd1 : read_ptr;
+  assign count_next = count + {5'd0, push} - {5'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store[write_ptr] <= res_data_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= 5'd0;
+      read_ptr  <= 5'd0;
+      count     <= 6'd0;
+      pix_valid <= 1'b0;
+      pix_push  <= 1'b0;
+      fifo_free <= 6'(DEPTH);
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 5'd1;
+      end
+      read_ptr  <= read_next;
+      count     <= count_next;
+      pix_valid <= (count_next != 6'd0);
+      pix_push  <= push;
+      fifo_free <= 6'(DEPTH) - count_next;
+    end
+  end
+
+  // the output register holds a copy of the head entry
+  always_ff @(posedge clk) begin
+    if (push && write_ptr == read_next) begin
+      pix_data <= res_data_in;
+    end else begin
+      pix_data <= store[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(res_valid_in && !push));
+  end
+
+endmodule

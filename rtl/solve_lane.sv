@@ -1,0 +1,532 @@
+module solve_lane
+  import capon_sched_pkg::*;
+#(
+  parameter int LANE  = 0,
+  parameter int LANES = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        sb_run,
+  input  logic [7:0]  sb_slot,
+  input  logic        sb_early_ok,
+  input  logic        sb_late_ok,
+  input  logic        sb_par,
+  input  logic [7:0]  sb_base,
+  input  logic [3:0]  sb_gate,
+  input  logic [5:0]  sb_shift,
+  input  logic        sb_gflag,
+  input  logic [47:0] sb_fac,
+  input  logic [63:0] sb_stv,
+
+  output logic        sb_run_out,
+  output logic [7:0]  sb_slot_out,
+  output logic        sb_early_ok_out,
+  output logic        sb_late_ok_out,
+  output logic        sb_par_out,
+  output logic [7:0]  sb_base_out,
+  output logic [3:0]  sb_gate_out,
+  output logic [5:0]  sb_shift_out,
+  output logic        sb_gflag_out,
+  output logic [47:0] sb_fac_out,
+  output logic [63:0] sb_stv_out,
+
+  input  logic        res_valid_in,
+  input  logic [47:0] res_data_in,
+  output logic        res_valid_out,
+  output logic [47:0] res_data_out
+);
+
+  localparam int SIZE   = 16;
+  localparam int PIXELS = 256;
+  localparam int WORDS  = 8;
+
+  localparam logic signed [39:0] STATE_MAX = 40'sd134217727;
+  localparam logic signed [39:0] STATE_MIN = -40'sd134217728;
+  localparam logic [43:0]        NORM_MAX  = 44'hFFF_FFFF_FFFF;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  // slot bus registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_run_out      <= 1'b0;
+      sb_slot_out     <= 8'd0;
+      sb_early_ok_out <= 1'b0;
+      sb_late_ok_out  <= 1'b0;
+      sb_par_out      <= 1'b0;
+      sb_base_out     <= 8'd0;
+      sb_gate_out     <= 4'd0;
+      sb_shift_out    <= 6'd0;
+      sb_gflag_out    <= 1'b0;
+    end else begin
+      sb_run_out      <= sb_run;
+      sb_slot_out     <= sb_slot;
+      sb_early_ok_out <= sb_early_ok;
+      sb_late_ok_out  <= sb_late_ok;
+      sb_par_out      <= sb_par;
+      sb_base_out     <= sb_base;
+      sb_gate_out     <= sb_gate;
+      sb_shift_out    <= sb_shift;
+      sb_gflag_out    <= sb_gflag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sb_fac_out <= sb_fac;
+    sb_stv_out <= sb_stv;
+  end
+
+  // generation descriptors, one per bank
+  logic       lane_ok;
+  logic       slot_zero;
+  logic [1:0] gen_valid;
+  logic [7:0] gen_pixel [2];
+  logic [3:0] gen_gate  [2];
+  logic [5:0] gen_shift [2];
+  logic [1:0] gen_gflag;
+
+  assign lane_ok   = ({1'b0, sb_base_out} + 9'(LANE)) < 9'(PIXELS);
+  assign slot_zero = sb_run_out & (sb_slot_out == 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_valid <= 2'b00;
+      gen_gflag <= 2'b00;
+      for (int b = 0; b < 2; b++) begin
+        gen_pixel[b] <= 8'd0;
+        gen_gate[b]  <= 4'd0;
+        gen_shift[b] <= 6'd0;
+      end
+    end else if (slot_zero) begin
+      gen_valid[sb_par_out] <= sb_early_ok_out & lane_ok;
+      gen_gflag[sb_par_out] <= sb_gflag_out;
+      gen_pixel[sb_par_out] <= sb_base_out + 8'(LANE);
+      gen_gate[sb_par_out]  <= sb_gate_out;
+      gen_shift[sb_par_out] <= sb_shift_out;
+    end
+  end
+
+  // slot decode
+  logic       op_rsq;
+  logic [3:0] op_row;
+  logic [3:0] op_col;
+  logic       op_late;
+  logic       op_first;
+  logic       op_bank;
+  logic       op_valid;
+
+  assign op_rsq   = SLOT_RSQ[sb_slot_out];
+  assign op_row   = SLOT_I[sb_slot_out];
+  assign op_col   = SLOT_J[sb_slot_out];
+  assign op_late  = SLOT_LATE[sb_slot_out];
+  assign op_first = SLOT_FIRST[sb_slot_out];
+  assign op_bank  = op_late ? ~sb_par_out : sb_par_out;
+
+  always_comb begin
+    if (op_late) begin
+      op_valid = sb_run_out & sb_late_ok_out & gen_valid[~sb_par_out];
+    end else begin
+      op_valid = sb_run_out & sb_early_ok_out & lane_ok;
+    end
+  end
+
+  // steering staging register
+  logic [31:0] stage [SIZE];
+  logic        capture;
+
+  always_comb begin
+    capture = 1'b0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (sb_slot_out == 8'(STEER_SLOT[w] + LANE)) begin
+        capture = sb_run_out;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      if (sb_run_out && sb_slot_out == 8'(STEER_SLOT[w] + LANE)) begin
+        stage[2 * w]     <= sb_stv_out[31:0];
+        stage[2 * w + 1] <= sb_stv_out[63:32];
+      end
+    end
+  end
+
+  // register file read
+  logic signed [27:0] file_re [2][SIZE];
+  logic signed [27:0] file_im [2][SIZE];
+
+  logic [31:0]        staged;
+  logic signed [27:0] staged_re;
+  logic signed [27:0] staged_im;
+  logic signed [27:0] x_re;
+  logic signed [27:0] x_im;
+  logic signed [27:0] c_re;
+  logic signed [27:0] c_im;
+  logic signed [24:0] f_re;
+  logic signed [24:0] f_im;
+
+  assign staged    = stage[op_row];
+  assign staged_re = 28'(signed'(staged[15:0]));
+  assign staged_im = 28'(signed'(staged[31:16]));
+
+  always_comb begin
+    if (op_rsq && op_first) begin
+      x_re = staged_re;
+      x_im = staged_im;
+    end else begin
+      x_re = file_re[op_bank][op_col];
+      x_im = file_im[op_bank][op_col];
+    end
+
+    if (op_first) begin
+      c_re = staged_re;
+      c_im = staged_im;
+    end else begin
+      c_re = file_re[op_bank][op_row];
+      c_im = file_im[op_bank][op_row];
+    end
+
+    if (op_rsq) begin
+      f_re = {1'b0, sb_fac_out[23:0]};
+      f_im = 25'sd0;
+    end else begin
+      f_re = 25'(signed'(sb_fac_out[23:0]));
+      f_im = 25'(signed'(sb_fac_out[47:24]));
+    end
+  end
+
+  // operand stage
+  logic               v1;
+  logic               v2;
+  logic               v3;
+  logic signed [27:0] a1_re;
+  logic signed [27:0] a1_im;
+  logic signed [24:0] b1_re;
+  logic signed [24:0] b1_im;
+  logic signed [27:0] c1_re;
+  logic signed [27:0] c1_im;
+  logic               rsq1;
+  logic               bank1;
+  logic [3:0]         row1;
+  logic               head1;
+  logic               tail1;
+
+  always_ff @(posedge gated_clk) begin
+    a1_re <= x_re;
+    a1_im <= x_im;
+    b1_re <= f_re;
+    b1_im <= f_im;
+    c1_re <= c_re;
+    c1_im <= c_im;
+    rsq1  <= op_rsq;
+    bank1 <= op_bank;
+    row1  <= op_row;
+    head1 <= op_rsq & (op_col == 4'd0);
+    tail1 <= op_rsq & (op_col == 4'(SIZE - 1));
+  end
+
+  // partial products
+  // Each 28-bit operand is split into a signed high and an unsigned low half
+  // to keep the product stage short at the slow corner.
+  logic signed [14:0] a1_re_lo;
+  logic signed [13:0] a1_re_hi;
+  logic signed [14:0] a1_im_lo;
+  logic signed [13:0] a1_im_hi;
+
+  assign a1_re_lo = {1'b0, a1_re[13:0]};
+  assign a1_re_hi = a1_re[27:14];
+  assign a1_im_lo = {1'b0, a1_im[13:0]};
+  assign a1_im_hi = a1_im[27:14];
+
+  logic signed [39:0] rr_lo;
+  logic signed [38:0] rr_hi;
+  logic signed [39:0] ii_lo;
+  logic signed [38:0] ii_hi;
+  logic signed [39:0] ir_lo;
+  logic signed [38:0] ir_hi;
+  logic signed [39:0] ri_lo;
+  logic signed [38:0] ri_hi;
+  logic signed [27:0] c2_re;
+  logic signed [27:0] c2_im;
+  logic               rsq2;
+  logic               bank2;
+  logic [3:0]         row2;
+  logic               head2;
+  logic               tail2;
+
+  always_ff @(posedge gated_clk) begin
+    rr_lo <= a1_re_lo * b1_re;
+    rr_hi <= a1_re_hi * b1_re;
+    ii_lo <= a1_im_lo * b1_im;
+    ii_hi <= a1_im_hi * b1_im;
+    ir_lo <= a1_im_lo * b1_re;
+    ir_hi <= a1_im_hi * b1_re;
+    ri_lo <= a1_re_lo * b1_im;
+    ri_hi <= a1_re_hi * b1_im;
+    c2_re <= c1_re;
+    c2_im <= c1_im;
+    rsq2  <= rsq1;
+    bank2 <= bank1;
+    row2  <= row1;
+    head2 <= head1;
+    tail2 <= tail1;
+  end
+
+  // complex sum and shift
+  logic signed [53:0] sum_re;
+  logic signed [53:0] sum_im;
+  logic signed [38:0] p3_re;
+  logic signed [38:0] p3_im;
+  logic signed [27:0] c3_re;
+  logic signed [27:0] c3_im;
+  logic               rsq3;
+  logic               bank3;
+  logic [3:0]         row3;
+  logic               head3;
+  logic               tail3;
+
+  assign sum_re = (54'(rr_hi) <<< 14) + 54'(rr_lo) - (54'(ii_hi) <<< 14) - 54'(ii_lo);
+  assign sum_im = (54'(ir_hi) <<< 14) + 54'(ir_lo) + (54'(ri_hi) <<< 14) + 54'(ri_lo);
+
+  always_ff @(posedge gated_clk) begin
+    if (rsq2) begin
+      p3_re <= 39'(sum_re >>> 15);
+      p3_im <= 39'(sum_im >>> 15);
+    end else begin
+      p3_re <= 39'(sum_re >>> 22);
+      p3_im <= 39'(sum_im >>> 22);
+    end
+    c3_re <= c2_re;
+    c3_im <= c2_im;
+    rsq3  <= rsq2;
+    bank3 <= bank2;
+    row3  <= row2;
+    head3 <= head2;
+    tail3 <= tail2;
+  end
+
+  // subtract, saturate and write back
+  function automatic logic signed [27:0] saturate(input logic signed [39:0] value);
+    if (value > STATE_MAX) begin
+      return 28'sh7FF_FFFF;
+    end
+    if (value < STATE_MIN) begin
+      return -28'sh800_0000;
+    end
+    return value[27:0];
+  endfunction
+
+  logic signed [39:0] t_re;
+  logic signed [39:0] t_im;
+  logic signed [27:0] w_re;
+  logic signed [27:0] w_im;
+
+  always_comb begin
+    if (rsq3) begin
+      t_re = 40'(p3_re);
+      t_im = 40'(p3_im);
+    end else begin
+      t_re = 40'(c3_re) - 40'(p3_re);
+      t_im = 40'(c3_im) - 40'(p3_im);
+    end
+  end
+
+  assign w_re = saturate(t_re);
+  assign w_im = saturate(t_im);
+
+  always_ff @(posedge gated_clk) begin
+    if (v3) begin
+      file_re[bank3][row3] <= w_re;
+      file_im[bank3][row3] <= w_im;
+    end
+  end
+
+  // squared norm
+  logic               n1;
+  logic               n2;
+  logic               n3;
+  logic signed [27:0] y1_re;
+  logic signed [27:0] y1_im;
+  logic               nbank1;
+  logic               nhead1;
+  logic               ntail1;
+
+  always_ff @(posedge gated_clk) begin
+    y1_re  <= w_re;
+    y1_im  <= w_im;
+    nbank1 <= bank3;
+    nhead1 <= head3;
+    ntail1 <= tail3;
+  end
+
+  logic signed [14:0] y1_re_lo;
+  logic signed [13:0] y1_re_hi;
+  logic signed [14:0] y1_im_lo;
+  logic signed [13:0] y1_im_hi;
+
+  assign y1_re_lo = {1'b0, y1_re[13:0]};
+  assign y1_re_hi = y1_re[27:14];
+  assign y1_im_lo = {1'b0, y1_im[13:0]};
+  assign y1_im_hi = y1_im[27:14];
+
+  logic signed [42:0] sq_re_lo;
+  logic signed [41:0] sq_re_hi;
+  logic signed [42:0] sq_im_lo;
+  logic signed [41:0] sq_im_hi;
+  logic               nbank2;
+  logic               nhead2;
+  logic               ntail2;
+
+  always_ff @(posedge gated_clk) begin
+    sq_re_lo <= y1_re_lo * y1_re;
+    sq_re_hi <= y1_re_hi * y1_re;
+    sq_im_lo <= y1_im_lo * y1_im;
+    sq_im_hi <= y1_im_hi * y1_im;
+    nbank2   <= nbank1;
+    nhead2   <= nhead1;
+    ntail2   <= ntail1;
+  end
+
+  logic signed [56:0] square;
+  logic [46:0]        term3;
+  logic               nbank3;
+  logic               nhead3;
+  logic               ntail3;
+
+  assign square = (57'(sq_re_hi) <<< 14) + 57'(sq_re_lo) + (57'(sq_im_hi) <<< 14) + 57'(sq_im_lo);
+
+  always_ff @(posedge gated_clk) begin
+    term3  <= 47'(square >>> 10);
+    nbank3 <= nbank2;
+    nhead3 <= nhead2;
+    ntail3 <= ntail2;
+  end
+
+  // A squared norm past 44 bits needs a factor that the factorization never
+  // writes, so the sum is clipped there instead of widening the reciprocal.
+  logic [43:0] norm_acc [2];
+  logic [47:0] norm_sum;
+  logic [43:0] norm_next;
+
+  assign norm_sum  = nhead3 ? {1'b0, term3} : {4'd0, norm_acc[nbank3]} + {1'b0, term3};
+  assign norm_next = (norm_sum > 48'(NORM_MAX)) ? NORM_MAX : norm_sum[43:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (n3) begin
+      norm_acc[nbank3] <= norm_next;
+    end
+  end
+
+  // brightness
+  logic        recip_start;
+  logic        recip_busy;
+  logic        recip_done;
+  logic [6:0]  recip_exponent;
+  logic [26:0] recip_mantissa;
+  logic        zero_norm;
+  logic [43:0] recip_norm;
+
+  assign recip_start = n3 & ntail3;
+  assign zero_norm   = (norm_next == 44'd0);
+  assign recip_norm  = zero_norm ? 44'd1 : norm_next;
+
+  recip_unit u_recip (
+    .clk     (gated_clk),
+    .rst_n   (rst_n),
+    .start   (recip_start),
+    .norm    (recip_norm),
+    .shift   (gen_shift[nbank3]),
+    .busy    (recip_busy),
+    .done    (recip_done),
+    .exponent(recip_exponent),
+    .mantissa(recip_mantissa)
+  );
+
+  logic [3:0] out_gate;
+  logic [7:0] out_pixel;
+  logic       out_gflag;
+  logic       out_zero;
+
+  always_ff @(posedge gated_clk) begin
+    if (recip_start) begin
+      out_gate  <= gen_gate[nbank3];
+      out_pixel <= gen_pixel[nbank3];
+      out_gflag <= gen_gflag[nbank3];
+      out_zero  <= zero_norm;
+    end
+  end
+
+  // result chain
+  logic        pending;
+  logic [47:0] pending_data;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (recip_done) begin
+      pending <= 1'b1;
+    end else if (!res_valid_in) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (recip_done) begin
+      pending_data <= {out_gate, out_pixel, out_gflag, out_zero, recip_exponent, recip_mantissa};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_out <= 1'b0;
+    end else begin
+      res_valid_out <= res_valid_in | pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid_in) begin
+      res_data_out <= res_data_in;
+    end else begin
+      res_data_out <= pending_data;
+    end
+  end
+
+  // pipeline valids and clock enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v1 <= 1'b0;
+      v2 <= 1'b0;
+      v3 <= 1'b0;
+      n1 <= 1'b0;
+      n2 <= 1'b0;
+      n3 <= 1'b0;
+    end else begin
+      v1 <= op_valid;
+      v2 <= v1;
+      v3 <= v2;
+      n1 <= v3 & rsq3;
+      n2 <= n1;
+      n3 <= n2;
+    end
+  end
+
+  assign gate_enable = op_valid | capture | v1 | v2 | v3 | n1 | n2 | n3
+                     | recip_busy | recip_done | pending;
+
+  clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  always_comb begin
+    assert (LANE < LANES);
+  end
+
+endmodule
