@@ -52,7 +52,10 @@ module frame_seq
   output logic        sb_gflag,
 
   input  logic        pix_push,
-  input  logic [5:0]  fifo_free
+  input  logic [5:0]  fifo_free,
+  input  logic        res_valid,
+  input  logic        res_zero_norm,
+  output logic        ev_zero_norm
 );
 
   localparam int PIXELS     = 256;
@@ -162,10 +165,12 @@ module frame_seq
   // pixels of the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_d <= 1'b0;
-      pushed <= 13'd0;
+      push_d       <= 1'b0;
+      pushed       <= 13'd0;
+      ev_zero_norm <= 1'b0;
     end else begin
-      push_d <= pix_push;
+      push_d       <= pix_push;
+      ev_zero_norm <= res_valid & res_zero_norm;
       if (proc_go) begin
         pushed <= 13'd0;
       end else if (push_d) begin

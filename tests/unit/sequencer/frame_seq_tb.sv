@@ -53,6 +53,9 @@ module frame_seq_tb;
   logic        pix_push = 1'b0;
   logic [5:0]  fifo_free = 6'(FIFO_DEPTH);
   logic        pix_ready = 1'b1;
+  logic        res_valid = 1'b0;
+  logic        res_zero_norm = 1'b0;
+  logic        ev_zero_norm;
 
   frame_seq #(.LANES(LANES)) dut (
     .clk          (clk),
@@ -97,7 +100,10 @@ module frame_seq_tb;
     .sb_shift     (sb_shift),
     .sb_gflag     (sb_gflag),
     .pix_push     (pix_push),
-    .fifo_free    (fifo_free)
+    .fifo_free    (fifo_free),
+    .res_valid    (res_valid),
+    .res_zero_norm(res_zero_norm),
+    .ev_zero_norm (ev_zero_norm)
   );
 
   always #3.846 clk = ~clk;
@@ -272,6 +278,7 @@ module frame_seq_tb;
   int out_pixel = 0;
   int out_total = 0;
   int gate_end [$];
+  logic zero_norm_seen = 1'b0;
 
   always @(posedge clk) begin
     logic pushed;
@@ -301,6 +308,10 @@ module frame_seq_tb;
         gate_end.push_back(cycle);
       end
     end
+    if (ev_zero_norm != zero_norm_seen) fail("ev_zero_norm does not follow the result chain");
+    zero_norm_seen = res_valid && res_zero_norm;
+    res_valid     <= pushed;
+    res_zero_norm <= pushed && (fifo_pixel[fifo_pixel.size() - 1] % 37 == 5);
     pix_push  <= pushed;
     fifo_free <= 6'(FIFO_DEPTH - fifo_gate.size());
   end
