@@ -1,0 +1,46 @@
+ROOT  := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/solver/unit
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
+            $(ROOT)/rtl/capon_sched_pkg.sv $(ROOT)/rtl/clock_gate.sv \
+            $(ROOT)/rtl/recip_unit.sv $(ROOT)/rtl/solve_lane.sv
+
+CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
+
+.PHONY: all vectors recip lane6 lane7 lane8 pix_out
+
+all: recip lane6 lane7 lane8 pix_out
+
+vectors:
+	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
+
+$(BUILD)/recip/Vrecip_unit_tb: recip_unit_tb.sv $(ROOT)/rtl/recip_unit.sv
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) --top-module recip_unit_tb --Mdir $(BUILD)/recip \
+	  $(ROOT)/rtl/recip_unit.sv recip_unit_tb.sv > $(BUILD)/recip_build.log 2>&1
+
+$(BUILD)/lane%/Vsolve_lane_tb: solve_lane_tb.sv $(LANE_RTL)
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) -GLANES=$* --top-module solve_lane_tb --Mdir $(BUILD)/lane$* \
+	  $(LANE_RTL) solve_lane_tb.sv > $(BUILD)/lane$*_build.log 2>&1
+
+$(BUILD)/pix_out/Vpix_out_tb: pix_out_tb.sv $(ROOT)/rtl/pix_out.sv
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) --top-module pix_out_tb --Mdir $(BUILD)/pix_out \
+	  $(ROOT)/rtl/pix_out.sv pix_out_tb.sv > $(BUILD)/pix_out_build.log 2>&1
+
+recip: $(BUILD)/recip/Vrecip_unit_tb
+	cd $(ROOT) && $< > $(BUILD)/recip.log 2>&1; tail -4 $(BUILD)/recip.log
+	$(call CHECK,$(BUILD)/recip.log)
+
+lane6 lane7 lane8: lane%: $(BUILD)/lane%/Vsolve_lane_tb
+	cd $(ROOT) && $< +seed=1 > $(BUILD)/lane$*_seed1.log 2>&1; tail -4 $(BUILD)/lane$*_seed1.log
+	$(call CHECK,$(BUILD)/lane$*_seed1.log)
+	cd $(ROOT) && $< +seed=2 +skip=40 > $(BUILD)/lane$*_seed2.log 2>&1; tail -4 $(BUILD)/lane$*_seed2.log
+	$(call CHECK,$(BUILD)/lane$*_seed2.log)
+
+pix_out: $(BUILD)/pix_out/Vpix_out_tb
+	cd $(ROOT) && $< > $(BUILD)/pix_out.log 2>&1; tail -4 $(BUILD)/pix_out.log
+	$(call CHECK,$(BUILD)/pix_out.log)
