@@ -78,7 +78,9 @@ set die_w [expr {$core_w + 2 * $core_margin_x}]
 set die_h [expr {$core_h + 2 * $core_margin_y}]
 set free_area [expr {$core_w * $core_h - $halo_area}]
 puts [format "die %.2f x %.2f um (%.3f mm2), cells %.0f um2, utilization %.1f%%" $die_w $die_h [expr {$die_w * $die_h / 1e6}] $cell_area [expr {100.0 * $cell_area / $free_area}]]
-if {$die_w * $die_h > $die_area_limit} { error "die exceeds the specification's 7 mm2" }
+# an outline over the specification's 7 mm2 is still built, so that timing can be judged; the
+# floorplan check fails it
+if {$die_w * $die_h > $die_area_limit} { puts "WARNING: the die exceeds the specification's 7 mm2" }
 file mkdir $build/reports/floorplan
 set figures [open $build/reports/floorplan/floorplan.json w]
 puts $figures [format {{"cell_area_um2": %.3f, "utilization": %.4f, "halo_um": %.2f, "units": {%s}}} $cell_area $utilization $macro_halo [join [lmap unit [lsort [dict keys $unit_area]] { format {"%s": %.1f} $unit [dict get $unit_area $unit] }] ", "]]

@@ -5,16 +5,18 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# first placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# the constraints are read again, since they name the lockup latch that stitching adds
+source flow/scan_stitch.tcl
+read_sdc constraints/capon_func.sdc
+
 # SRAM clocks
 # the tree takes every SRAM clock pin about 0.7 ns early; until the tree exists that is modelled as a
 # negative latency on those pins
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_clock_latency -0.7 $sram_clocks
-
-# first placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
-
-source flow/scan_stitch.tcl
 
 # repair and legalize
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed

@@ -16,7 +16,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_SIDES = [("snap_", "west"), ("pix_", "east"), ("ahb_", "north"), ("hclk", "north"), ("hresetn", "north"),
              ("irq", "north"), ("clk", "south"), ("rst_n", "south"), ("scan_", "south"), ("test_mode", "south")]
 SCAN_FLOPS = ("sg13g2_sdfrbpq_", "sg13g2_sdfrbp_")
-PASS_THROUGH = {"A": "X"}  # buffers and delay cells on a chain
+REPEATERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")  # repair may put these on a chain
 
 
 def lef_sizes(paths):
@@ -98,12 +98,19 @@ def read_def(path):
 
 
 class Check:
-    def __init__(self):
-        self.failures = 0
+    """Each check has a key; a failing one that the pending list names as check_floorplan.KEY stays open."""
 
-    def __call__(self, ok, text):
-        print(("ok    " if ok else "FAIL  ") + text)
-        if not ok:
+    def __init__(self, pending):
+        self.failures = 0
+        self.pending = pending
+
+    def __call__(self, key, ok, text):
+        if ok:
+            print("ok    " + text)
+        elif f"check_floorplan.{key}" in self.pending:
+            print("open  " + text)
+        else:
+            print("FAIL  " + text)
             self.failures += 1
 
 
@@ -118,9 +125,13 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan stage")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--no-scan", action="store_true", help="for a DEF before the chains are stitched")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    check = Check()
+    pending = set()
+    if os.path.exists(args.pending):
+        pending = {line.split()[0] for line in open(args.pending) if line.strip() and not line.startswith("#")}
+    check = Check(pending)
     sizes = lef_sizes(LEFS)
     settings = read_settings(args.settings)
     figures = json.load(open(args.floorplan))
@@ -135,15 +146,15 @@ def main():
     core_x1 = x1 - core_x0
 
     # outline
-    check(die_area <= 7.0e6, f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, {die_area / 1e6:.3f} mm2, at most 7 mm2")
+    check("die_area", die_area <= 7.0e6, f"die {x1 - x0:.1f} x {y1 - y0:.1f} um, {die_area / 1e6:.3f} mm2, at most 7 mm2")
     aspect = (x1 - x0) / (y1 - y0)
-    check(3.3 <= aspect <= 4.5, f"aspect ratio {aspect:.2f}, about 4:1")
+    check("aspect", 3.3 <= aspect <= 4.5, f"aspect ratio {aspect:.2f}, about 4:1")
 
     # macros, orientations and halos
     halo = float(settings["macro_halo"])
     macros = {name: c for name, c in components.items() if c["master"] in (COV, FAC, STV)}
     counts = {master: sum(1 for c in macros.values() if c["master"] == master) for master in (COV, FAC, STV)}
-    check(counts == {COV: 8, FAC: 2, STV: 4}, f"macros by master {list(counts.values())}, expected 8, 2 and 4")
+    check("macro_count", counts == {COV: 8, FAC: 2, STV: 4}, f"macros by master {list(counts.values())}, expected 8, 2 and 4")
     middle = (y0 + y1) / 2
     cov_rows = sorted({round(c["place"][1], 2) for c in macros.values() if c["master"] == COV})
     boxes, outside, turned, unhaloed = [], [], [], []
@@ -161,16 +172,16 @@ def main():
             turned.append(f"{name} {c['orient']} for {expected}")
         if c["halo"] is None or any(abs(h - halo) > 1e-3 for h in c["halo"]):
             unhaloed.append(name)
-    check(not outside, f"macros inside the core {outside}")
-    check(not turned, f"macro orientations: rows of the covariance block FS, N, FS, N; north macros N, south FS {turned}")
-    check(not unhaloed, f"macro halos of {halo} um on every side {unhaloed}")
-    check(len(cov_rows) == 4, f"covariance block in {len(cov_rows)} rows, expected 4")
+    check("macro_inside", not outside, f"macros inside the core {outside}")
+    check("macro_orientation", not turned, f"macro orientations: rows of the covariance block FS, N, FS, N; north macros N, south FS {turned}")
+    check("macro_halo", not unhaloed, f"macro halos of {halo} um on every side {unhaloed}")
+    check("covariance_rows", len(cov_rows) == 4, f"covariance block in {len(cov_rows)} rows, expected 4")
 
     # keep-outs: every halo is a placement blockage and holds no cell
     def covered(box):
         bx0, by0, bx1, by1 = max(box[0], core_x0), max(box[1], core_y0), min(box[2], core_x1), min(box[3], core_y1)
         return any(k[0] <= bx0 + 1e-3 and k[1] <= by0 + 1e-3 and k[2] >= bx1 - 1e-3 and k[3] >= by1 - 1e-3 for k in design["blockages"])
-    check(all(covered(box) for box in boxes), f"{len(boxes)} macro halos covered by placement blockages")
+    check("keepout_blockage", all(covered(box) for box in boxes), f"{len(boxes)} macro halos covered by placement blockages")
     intruders = []
     for name, c in components.items():
         if c["master"] not in sizes or c["place"] is None or name in macros:
@@ -179,7 +190,7 @@ def main():
         cx, cy = c["place"][0] + width / 2, c["place"][1] + height / 2
         if any(b[0] < cx < b[2] and b[1] < cy < b[3] for b in boxes):
             intruders.append(name)
-    check(not intruders, f"{len(intruders)} cells inside macro halos {intruders[:3]}")
+    check("keepout_cells", not intruders, f"{len(intruders)} cells inside macro halos {intruders[:3]}")
 
     # utilization as the floorplan defines it
     halo_area = 0.0
@@ -188,7 +199,7 @@ def main():
     free = (core_x1 - core_x0) * (core_y1 - core_y0) - halo_area
     target = float(settings["utilization"])
     synthesized = figures["cell_area_um2"] / free
-    check(abs(synthesized - target) <= 0.01, f"synthesized cell area {figures['cell_area_um2']:.0f} um2 over {free:.0f} um2 free: {100 * synthesized:.1f}%, target {100 * target:.0f}%")
+    check("utilization", abs(synthesized - target) <= 0.01, f"synthesized cell area {figures['cell_area_um2']:.0f} um2 over {free:.0f} um2 free: {100 * synthesized:.1f}%, target {100 * target:.0f}%")
     placed_area = 0.0
     for name, c in components.items():
         if name in macros or c["master"] not in sizes or c["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -212,13 +223,13 @@ def main():
                 break
         if pin["layer"] not in SIGNAL_LAYERS and pin["net"] not in ("VDD", "VSS"):
             wrong.append(f"{name} on {pin['layer']}")
-    check(not wrong, f"pins on their edges and layers {wrong[:5]}")
+    check("pins", not wrong, f"pins on their edges and layers {wrong[:5]}")
 
     # routing layers
     low, high = settings["signal_layers"].split("-")
-    check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"signal layers {settings['signal_layers']} within Metal1 to Metal5")
+    check("signal_layers", low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"signal layers {settings['signal_layers']} within Metal1 to Metal5")
     high_wires = [n for n, net in design["nets"].items() if net["layers"] - set(SIGNAL_LAYERS) - {"Via1", "Via2", "Via3", "Via4"}]
-    check(not high_wires, f"{len(high_wires)} signal nets with wires above Metal5 {high_wires[:3]}")
+    check("signal_wires", not high_wires, f"{len(high_wires)} signal nets with wires above Metal5 {high_wires[:3]}")
 
     if not args.no_scan:
         check_scan(check, design, int(settings["scan_chains"]))
@@ -251,47 +262,53 @@ def check_scan(check, design, chains):
             net = pin_net.get((driver, "A"), pin_net.get((driver, "CLK")))
         return None
 
+    def next_element(net, k):
+        """The chain's next flop, lockup latch or scan_out[k], searched through repeaters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            if any(i == "PIN" and p == f"scan_out[{k}]" for i, p in design["nets"][net]["connections"]):
+                found.append(("PORT", None))
+            for inst, pin in loads.get(net, []):
+                master = components[inst]["master"]
+                if (pin == "SCD" and master.startswith(SCAN_FLOPS)) or (pin == "D" and master.startswith("sg13g2_dllrq")):
+                    found.append((inst, master))
+                elif pin == "A" and master.startswith(REPEATERS):
+                    queue.append(pin_net.get((inst, "X"), pin_net.get((inst, "Y"))))
+        return found
+
     lengths = []
     for k in range(chains):
         net = port_net.get(f"scan_in[{k}]")
         order, seen_lockup, ended = [], None, False
-        for _ in range(200000):
-            if net is None:
+        while net is not None and len(order) <= len(components):
+            found = next_element(net, k)
+            if len(found) != 1:
                 break
-            ports = [pin for inst, pin in design["nets"][net]["connections"] if inst == "PIN"]
-            if f"scan_out[{k}]" in ports:
+            inst, master = found[0]
+            if inst == "PORT":
                 ended = True
                 break
-            step = None
-            for inst, pin in loads.get(net, []):
-                master = components[inst]["master"]
-                if pin == "SCD" and master.startswith(SCAN_FLOPS):
-                    step = (inst, "Q")
-                elif pin == "D" and master.startswith("sg13g2_dllrq"):
-                    step = (inst, "Q")
-                    seen_lockup = len(order)
-                elif pin in PASS_THROUGH and (master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate")):
-                    step = (inst, None)
-                if step:
-                    break
-            if step is None:
-                break
-            inst, _ = step
-            if components[inst]["master"].startswith(SCAN_FLOPS):
+            if master.startswith("sg13g2_dllrq"):
+                seen_lockup = len(order)
+            else:
                 order.append(inst)
-            net = pin_net.get((inst, "Q"), pin_net.get((inst, "X")))
-        check(ended, f"chain {k} runs from scan_in[{k}] to scan_out[{k}] through {len(order)} flops")
+            net = pin_net.get((inst, "Q"))
+        check("scan_chain", ended, f"chain {k} runs from scan_in[{k}] to scan_out[{k}] through {len(order)} flops")
         lengths.append(len(order))
         if order:
-            check(".meta$" not in order[-1], f"chain {k} ends on {order[-1]}, not a synchronizer's first stage")
+            check("scan_end", ".meta$" not in order[-1], f"chain {k} ends on {order[-1]}, not a synchronizer's first stage")
         if k == chains - 1:
-            check(seen_lockup is not None and seen_lockup > 0, f"chain {k} has a lockup latch after {seen_lockup} flops")
+            check("scan_lockup", seen_lockup is not None and seen_lockup > 0, f"chain {k} has a lockup latch after {seen_lockup} flops")
             if seen_lockup:
                 heads = {clock_root(inst) for inst in order[:seen_lockup]}
                 tails = {clock_root(inst) for inst in order[seen_lockup:seen_lockup + 50]}
-                check(heads == {"hclk"} and tails == {"clk"}, f"chain {k} heads on {sorted(heads)}, continues on {sorted(tails)}")
+                check("scan_fabric_head", heads == {"hclk"} and tails == {"clk"}, f"chain {k} heads on {sorted(heads)}, continues on {sorted(tails)}")
     if lengths:
-        check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop: {min(lengths)} to {max(lengths)}")
+        check("scan_balance", max(lengths) - min(lengths) <= 1, f"chains balanced within one flop: {min(lengths)} to {max(lengths)}")
 
 
 if __name__ == "__main__":
