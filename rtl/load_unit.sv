@@ -37,15 +37,15 @@ module load_unit (
 
     // Scan steps. The eight diagonal entries are read at steps 0 to 7, the
     // last one returns at step 12, and the largest diagonal is final after
-    // step 14. The exponent, the normalized maximum and the load follow.
-    localparam logic [4:0] STEP_EXPONENT = 5'd15;
-    localparam logic [4:0] STEP_TOP      = 5'd16;
-    localparam logic [4:0] STEP_LOAD     = 5'd17;
-    localparam logic [4:0] STEP_LAST     = 5'd18;
+    // step 14. The exponent and the normalized maximum follow, and the load
+    // takes one bit of F a step.
+    localparam logic [5:0] STEP_EXPONENT = 6'd15;
+    localparam logic [5:0] STEP_TOP      = 6'd16;
+    localparam logic [5:0] STEP_LOAD     = 6'd17;
+    localparam logic [5:0] STEP_LAST     = 6'd33;
 
-    localparam logic [7:0] ITEMS       = 8'd136;
-    localparam logic [3:0] FIFO_DEPTH  = 4'd8;
-    localparam int         READ_DELAY  = 5;
+    localparam logic [7:0] ITEMS      = 8'd136;
+    localparam int         READ_DELAY = 5;
 
     // Leading one of a 32-bit word by LOD design III of "Fast and Low-Power
     // Leading-One Detectors for Energy-Efficient Logarithmic Computing",
@@ -74,28 +74,29 @@ module load_unit (
         return wide[23:0];
     endfunction
 
-    logic [1:0] state;
-    logic [4:0] step;
-    logic [3:0] gate;
-    logic       unwritten;
+    logic [1:0]  state;
+    logic [5:0]  step;
+    logic [3:0]  gate;
+    logic        unwritten;
     logic [15:0] load_held;
-    logic [7:0] issue_count;
-    logic [7:0] out_count;
-    logic [3:0] outstanding;
+    logic [7:0]  issue_count;
+    logic [7:0]  out_count;
 
     // issue
+    // An item that reaches the output while ld_ready holds the previous one is
+    // dropped, and the reads restart from it. The reads have no side effect,
+    // so no queue is needed for the words in flight.
     logic       issue;
     logic       issue_scan;
     logic [6:0] issue_entry;
     logic       issue_word;
-    logic       issue_diag;
     logic       pop;
-    logic       fifo_push;
+    logic       rewind;
+    logic [7:0] rewind_item;
 
     assign pop        = ld_valid & ld_ready;
-    assign issue_scan = (state == STATE_SCAN) && (step < 5'd8);
-    assign issue_diag = (issue_count < 8'd16);
-    assign issue      = issue_scan || ((state == STATE_STREAM) && (issue_count != ITEMS) && (outstanding <= FIFO_DEPTH));
+    assign issue_scan = (state == STATE_SCAN) && (step < 6'd8);
+    assign issue      = issue_scan || ((state == STATE_STREAM) && (issue_count != ITEMS));
 
     always_comb begin
         if (state == STATE_SCAN) begin
@@ -114,19 +115,18 @@ module load_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= STATE_IDLE;
-            step        <= 5'd0;
+            step        <= 6'd0;
             gate        <= 4'd0;
             unwritten   <= 1'b0;
             load_held   <= 16'd0;
             ld_bank     <= 1'b0;
             issue_count <= 8'd0;
-            outstanding <= 4'd0;
         end else begin
             case (state)
                 STATE_IDLE: begin
                     if (ld_start) begin
                         state     <= STATE_SCAN;
-                        step      <= 5'd0;
+                        step      <= 6'd0;
                         gate      <= ld_gate;
                         unwritten <= ~written[ld_gate];
                         load_held <= load_f;
@@ -134,14 +134,16 @@ module load_unit (
                     end
                 end
                 STATE_SCAN: begin
-                    step <= step + 5'd1;
+                    step <= step + 6'd1;
                     if (step == STEP_LAST) begin
                         state       <= STATE_STREAM;
                         issue_count <= 8'd0;
                     end
                 end
                 STATE_STREAM: begin
-                    if (issue) begin
+                    if (rewind) begin
+                        issue_count <= rewind_item;
+                    end else if (issue) begin
                         issue_count <= issue_count + 8'd1;
                     end
                     if (pop && ld_last) begin
@@ -152,11 +154,6 @@ module load_unit (
                     state <= STATE_IDLE;
                 end
             endcase
-            if (issue && !issue_scan && !pop) begin
-                outstanding <= outstanding + 4'd1;
-            end else if (pop && !(issue && !issue_scan)) begin
-                outstanding <= outstanding - 4'd1;
-            end
         end
     end
 
@@ -183,8 +180,8 @@ module load_unit (
     logic [READ_DELAY-1:0] ret_valid;
     logic [READ_DELAY-1:0] ret_scan;
     logic [READ_DELAY-1:0] ret_word;
-    logic [READ_DELAY-1:0] ret_diag;
     logic [1:0]            ret_lane [READ_DELAY];
+    logic [7:0]            ret_item [READ_DELAY];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -197,10 +194,11 @@ module load_unit (
     always_ff @(posedge clk) begin
         ret_scan    <= {ret_scan[READ_DELAY-2:0], issue_scan};
         ret_word    <= {ret_word[READ_DELAY-2:0], issue_word};
-        ret_diag    <= {ret_diag[READ_DELAY-2:0], issue_diag};
         ret_lane[0] <= issue_entry[1:0];
+        ret_item[0] <= issue_count;
         for (int n = 1; n < READ_DELAY; n++) begin
             ret_lane[n] <= ret_lane[n-1];
+            ret_item[n] <= ret_item[n-1];
         end
     end
 
@@ -208,7 +206,7 @@ module load_unit (
     logic        raw_valid;
     logic        raw_scan;
     logic        raw_word;
-    logic        raw_diag;
+    logic [7:0]  raw_item;
     logic [31:0] raw_re;
     logic [31:0] raw_im;
     logic [31:0] lane_re;
@@ -246,7 +244,7 @@ module load_unit (
     always_ff @(posedge clk) begin
         raw_scan <= ret_scan[READ_DELAY-1];
         raw_word <= ret_word[READ_DELAY-1];
-        raw_diag <= ret_diag[READ_DELAY-1];
+        raw_item <= ret_item[READ_DELAY-1];
         raw_re   <= unwritten ? 32'd0 : lane_re;
         raw_im   <= unwritten ? 32'd0 : lane_im;
     end
@@ -273,16 +271,19 @@ module load_unit (
     end
 
     // exponent, normalized maximum and load
+    // The load (M * F) >> 16 is formed from the low bit of F up, halving the
+    // partial sum at every step, which drops exactly the bits below 2^16.
     logic [4:0]  exponent;
     logic        zero_gate;
     logic [21:0] top;
-    logic [37:0] load_product;
+    logic [22:0] load_sum;
+    logic [3:0]  load_bit;
 
-    assign load_product = top * load_held;
+    assign load_bit = 4'(step - STEP_LOAD);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            exponent <= 5'd0;
+            exponent  <= 5'd0;
             zero_gate <= 1'b0;
             top       <= 22'd0;
             ld_floor  <= 23'd0;
@@ -297,75 +298,51 @@ module load_unit (
                 top      <= zero_gate ? 22'h200000 : 22'(normalize(largest, exponent));
                 ld_shift <= zero_gate ? 6'd0 : 6'(exponent) - 6'd21;
                 ld_zero  <= zero_gate;
+                ld_floor <= 23'd0;
             end
-            if (step == STEP_LOAD) begin
-                ld_floor <= {1'b0, load_product[37:16]};
+            if (step >= STEP_LOAD && step < STEP_LAST) begin
+                ld_floor <= load_sum;
             end
         end
     end
 
-    logic [47:0] fifo_data [8];
-    logic [2:0]  fifo_wr;
-    logic [2:0]  fifo_rd;
-    logic [3:0]  fifo_count;
-    logic        load_out;
+    assign load_sum = 23'((24'(ld_floor) + (load_held[load_bit] ? 24'(top) : 24'd0)) >> 1);
 
     // normalize and load the diagonal
     logic [23:0] norm_re;
     logic [23:0] norm_im;
     logic [23:0] norm_diag;
-    logic [47:0] item;
+    logic        raw_diag;
+    logic        out_free;
 
-    assign norm_re   = normalize(raw_re, exponent);
-    assign norm_im   = normalize(raw_im, exponent);
-    assign norm_diag = normalize(raw_word ? raw_im : raw_re, exponent) + {1'b0, ld_floor};
-    assign fifo_push = raw_valid & ~raw_scan;
-    assign item      = raw_diag ? {24'd0, norm_diag} : {norm_im, norm_re};
+    assign norm_re     = normalize(raw_re, exponent);
+    assign norm_im     = normalize(raw_im, exponent);
+    assign norm_diag   = normalize(raw_word ? raw_im : raw_re, exponent) + {1'b0, ld_floor};
+    assign raw_diag    = (raw_item < 8'd16);
+    assign out_free    = !ld_valid || ld_ready;
+    assign rewind      = raw_valid && !raw_scan && (raw_item == out_count) && !out_free;
+    assign rewind_item = raw_item;
 
-    // output queue
-
-    assign load_out = (fifo_count != 4'd0) && (!ld_valid || ld_ready);
-
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_data[fifo_wr] <= item;
-        end
-    end
-
+    // output register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_wr    <= 3'd0;
-            fifo_rd    <= 3'd0;
-            fifo_count <= 4'd0;
-            out_count  <= 8'd0;
-            ld_valid   <= 1'b0;
-            ld_diag    <= 1'b0;
-            ld_index   <= 7'd0;
-            ld_last    <= 1'b0;
-            ld_data    <= 48'd0;
+            out_count <= 8'd0;
+            ld_valid  <= 1'b0;
+            ld_diag   <= 1'b0;
+            ld_index  <= 7'd0;
+            ld_last   <= 1'b0;
+            ld_data   <= 48'd0;
         end else begin
             if (state == STATE_IDLE) begin
                 out_count <= 8'd0;
-            end else if (load_out) begin
+            end
+            if (raw_valid && !raw_scan && raw_item == out_count && out_free) begin
                 out_count <= out_count + 8'd1;
-            end
-            if (fifo_push) begin
-                fifo_wr <= fifo_wr + 3'd1;
-            end
-            if (load_out) begin
-                fifo_rd <= fifo_rd + 3'd1;
-            end
-            if (fifo_push && !load_out) begin
-                fifo_count <= fifo_count + 4'd1;
-            end else if (load_out && !fifo_push) begin
-                fifo_count <= fifo_count - 4'd1;
-            end
-            if (load_out) begin
-                ld_valid <= 1'b1;
-                ld_data  <= fifo_data[fifo_rd];
-                ld_diag  <= (out_count < 8'd16);
-                ld_index <= (out_count < 8'd16) ? out_count[6:0] : 7'(out_count - 8'd16);
-                ld_last  <= (out_count == ITEMS - 8'd1);
+                ld_valid  <= 1'b1;
+                ld_data   <= raw_diag ? {24'd0, norm_diag} : {norm_im, norm_re};
+                ld_diag   <= raw_diag;
+                ld_index  <= raw_diag ? raw_item[6:0] : 7'(raw_item - 8'd16);
+                ld_last   <= (raw_item == ITEMS - 8'd1);
             end else if (pop) begin
                 ld_valid <= 1'b0;
             end

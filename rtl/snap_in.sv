@@ -68,16 +68,18 @@ module snap_in (
     logic       win_done;
 
     // snapshot double buffer
-    logic [23:0] chan [2][16];
-    logic [1:0]  full;
-    logic [3:0]  buf_gate [2];
-    logic        fill_ptr;
-    logic        proc_ptr;
+    // Beats fill one buffer, which is copied into the other at the end of the
+    // cycle that issues the snapshot's first entry, so the channel selects
+    // read only one buffer.
+    logic [47:0] fill [8];
+    logic        fill_full;
+    logic [3:0]  fill_gate;
+    logic [23:0] chan [16];
 
-    // entry issue
-    logic       busy;
+    // entry issue, which acc_valid, acc_addr and acc_first show
+    logic       issue;
     logic [4:0] count;
-    logic       first_held;
+    logic [3:0] issue_gate;
     logic [2:0] tail;
 
     // beat classification
@@ -115,39 +117,27 @@ module snap_in (
     assign end_by_window     = snapshot_complete & (win_gate == 4'd15) & last_pulse;
 
     // entry issue control
-    logic       active;
-    logic [4:0] entry;
-    logic [3:0] entry_gate;
-    logic       entry_first;
-    logic       entry_last;
-
-    assign active      = busy | full[proc_ptr];
-    assign entry       = busy ? count : 5'd0;
-    assign entry_gate  = buf_gate[proc_ptr];
-    assign entry_first = busy ? first_held : ~written[entry_gate];
-    assign entry_last  = active & (entry == 5'd31);
-
-    // next buffer state, for the registered ready
-    logic [1:0] full_next;
+    logic       issue_last;
+    logic       start;
+    logic [3:0] start_gate;
+    logic       fill_full_next;
     logic [1:0] phase_next;
 
+    assign issue_last = issue & (count == 5'd31);
+    assign start      = (fill_full | snapshot_complete) & (~issue | issue_last) & ~acc_start;
+    assign start_gate = fill_full ? fill_gate : win_gate;
+
     always_comb begin
-        full_next = full;
-        if (entry_last) begin
-            full_next[proc_ptr] = 1'b0;
-        end
-        if (snapshot_complete) begin
-            full_next[fill_ptr] = 1'b1;
-        end
-        phase_next = phase;
+        fill_full_next = (fill_full | snapshot_complete) & ~start;
+        phase_next     = phase;
         if (acc_start) begin
-            phase_next = PHASE_SEEK;
-            full_next  = 2'b00;
+            phase_next     = PHASE_SEEK;
+            fill_full_next = 1'b0;
         end else if (phase == PHASE_SEEK && take_sop) begin
             phase_next = PHASE_RUN;
         end else if (end_by_sop || end_by_window) begin
             phase_next = PHASE_DRAIN;
-        end else if (phase == PHASE_DRAIN && !active && full == 2'b00 && tail == 3'd0) begin
+        end else if (phase == PHASE_DRAIN && !issue && !fill_full && tail == 3'd0) begin
             phase_next = PHASE_IDLE;
         end
     end
@@ -168,7 +158,7 @@ module snap_in (
             acc_done      <= 1'b0;
         end else begin
             phase         <= phase_next;
-            snap_ready    <= (phase_next == PHASE_SEEK || phase_next == PHASE_RUN) && (full_next != 2'b11);
+            snap_ready    <= (phase_next == PHASE_SEEK || phase_next == PHASE_RUN) && !fill_full_next;
             ev_stream_err <= take_sop & in_frame & ~win_done & ~acc_start;
             acc_done      <= (phase == PHASE_DRAIN) && (phase_next == PHASE_IDLE);
 
@@ -201,35 +191,29 @@ module snap_in (
     // buffer fill
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            full        <= 2'b00;
-            fill_ptr    <= 1'b0;
-            proc_ptr    <= 1'b0;
-            buf_gate[0] <= 4'd0;
-            buf_gate[1] <= 4'd0;
+            fill_full <= 1'b0;
+            fill_gate <= 4'd0;
         end else begin
-            full <= full_next;
-            if (acc_start) begin
-                fill_ptr <= 1'b0;
-                proc_ptr <= 1'b0;
-            end else begin
-                if (snapshot_complete) begin
-                    fill_ptr           <= ~fill_ptr;
-                    buf_gate[fill_ptr] <= win_gate;
-                end
-                if (entry_last) begin
-                    proc_ptr <= ~proc_ptr;
-                end
+            fill_full <= fill_full_next;
+            if (snapshot_complete) begin
+                fill_gate <= win_gate;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < 8; r++) begin
+            if (window_beat && beat_row == 3'(r)) begin
+                fill[r] <= snap_data;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue && count == 5'd0) begin
             for (int r = 0; r < 8; r++) begin
-                if (window_beat && fill_ptr == 1'(b) && beat_row == 3'(r)) begin
-                    chan[b][2*r]   <= snap_data[23:0];
-                    chan[b][2*r+1] <= snap_data[47:24];
-                end
+                chan[2*r]   <= fill[r][23:0];
+                chan[2*r+1] <= fill[r][47:24];
             end
         end
     end
@@ -237,33 +221,29 @@ module snap_in (
     // entry issue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy       <= 1'b0;
+            issue      <= 1'b0;
             count      <= 5'd0;
-            first_held <= 1'b0;
+            issue_gate <= 4'd0;
+            acc_first  <= 1'b0;
             tail       <= 3'd0;
             written    <= 16'd0;
-            acc_valid  <= 1'b0;
-            acc_first  <= 1'b0;
-            acc_addr   <= 9'd0;
             acc_en     <= 1'b0;
         end else begin
-            acc_valid <= active & ~acc_start;
-            acc_first <= entry_first;
-            acc_addr  <= {entry_gate, entry};
-            acc_en    <= active | (tail != 3'd0);
+            acc_en <= start | (issue & ~issue_last) | (tail != 3'd0);
             if (acc_start) begin
-                busy    <= 1'b0;
-                count   <= 5'd0;
+                issue   <= 1'b0;
                 written <= 16'd0;
-            end else if (active) begin
-                busy  <= ~entry_last;
-                count <= entry + 5'd1;
-                if (!busy) begin
-                    first_held           <= ~written[entry_gate];
-                    written[entry_gate]  <= 1'b1;
-                end
+            end else if (start) begin
+                issue               <= 1'b1;
+                count               <= 5'd0;
+                issue_gate          <= start_gate;
+                acc_first           <= ~written[start_gate];
+                written[start_gate] <= 1'b1;
+            end else if (issue) begin
+                issue <= ~issue_last;
+                count <= count + 5'd1;
             end
-            if (active) begin
+            if (issue) begin
                 tail <= TAIL_CYCLES;
             end else if (tail != 3'd0) begin
                 tail <= tail - 3'd1;
@@ -271,18 +251,19 @@ module snap_in (
         end
     end
 
+    assign acc_valid = issue;
+    assign acc_addr  = {issue_gate, count};
+
     // channel select, one cycle after issue
     logic [3:0] sel_i [4];
     logic [3:0] sel_j [4];
-    logic       sel_buf;
     logic       sel_diag;
 
     always_ff @(posedge clk) begin
-        sel_buf  <= proc_ptr;
-        sel_diag <= (entry < 5'd2);
+        sel_diag <= (count < 5'd2);
         for (int k = 0; k < 4; k++) begin
-            sel_j[k] <= PAIRS[(4*entry + k)*8 +: 4];
-            sel_i[k] <= PAIRS[(4*entry + k)*8 + 4 +: 4];
+            sel_j[k] <= PAIRS[(4*count + k)*8 +: 4];
+            sel_i[k] <= PAIRS[(4*count + k)*8 + 4 +: 4];
         end
     end
 
@@ -293,38 +274,43 @@ module snap_in (
     always_ff @(posedge clk) begin
         opnd_diag <= sel_diag;
         for (int k = 0; k < 4; k++) begin
-            x_i[k] <= chan[sel_buf][sel_i[k]];
-            x_j[k] <= chan[sel_buf][sel_j[k]];
+            x_i[k] <= chan[sel_i[k]];
+            x_j[k] <= chan[sel_j[k]];
         end
     end
 
-    // products
+    // products, three cycles after issue
     // A diagonal entry pair (2m+1, 2m) takes I(2m)^2 + Q(2m)^2 in the real word
     // and I(2m+1)^2 + Q(2m+1)^2 in the imaginary word, on the same multipliers.
-    logic signed [23:0] prod_a [4];
-    logic signed [23:0] prod_b [4];
-    logic signed [23:0] prod_c [4];
-    logic signed [23:0] prod_d [4];
-    logic               prod_diag;
+    logic signed [11:0] op_a1 [4];
+    logic signed [11:0] op_a2 [4];
+    logic signed [11:0] op_b1 [4];
+    logic signed [11:0] op_b2 [4];
+    logic signed [11:0] op_c1 [4];
+    logic signed [11:0] op_c2 [4];
+    logic signed [11:0] op_d1 [4];
+    logic signed [12:0] op_d2 [4];
 
-    always_ff @(posedge clk) begin
-        prod_diag <= opnd_diag;
+    always_comb begin
         for (int k = 0; k < 4; k++) begin
-            prod_a[k] <= $signed(opnd_diag ? x_j[k][11:0] : x_i[k][11:0]) * $signed(x_j[k][11:0]);
-            prod_b[k] <= $signed(opnd_diag ? x_j[k][23:12] : x_i[k][23:12]) * $signed(x_j[k][23:12]);
-            prod_c[k] <= $signed(opnd_diag ? x_i[k][11:0] : x_i[k][23:12]) * $signed(opnd_diag ? x_i[k][11:0] : x_j[k][11:0]);
-            prod_d[k] <= $signed(opnd_diag ? x_i[k][23:12] : x_i[k][11:0]) * $signed(opnd_diag ? x_i[k][23:12] : x_j[k][23:12]);
+            op_a1[k] = opnd_diag ? x_j[k][11:0] : x_i[k][11:0];
+            op_a2[k] = x_j[k][11:0];
+            op_b1[k] = opnd_diag ? x_j[k][23:12] : x_i[k][23:12];
+            op_b2[k] = x_j[k][23:12];
+            op_c1[k] = x_i[k][23:12];
+            op_c2[k] = opnd_diag ? x_i[k][23:12] : x_j[k][11:0];
+            op_d1[k] = x_i[k][11:0];
+            op_d2[k] = opnd_diag ? 13'(op_d1[k]) : -13'(op_b2[k]);
         end
     end
 
-    // sums to the lanes
     logic signed [24:0] sum_re [4];
     logic signed [24:0] sum_im [4];
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
-            sum_re[k] <= 25'(prod_a[k]) + 25'(prod_b[k]);
-            sum_im[k] <= prod_diag ? 25'(prod_c[k]) + 25'(prod_d[k]) : 25'(prod_c[k]) - 25'(prod_d[k]);
+            sum_re[k] <= op_a1[k] * op_a2[k] + op_b1[k] * op_b2[k];
+            sum_im[k] <= op_c1[k] * op_c2[k] + op_d1[k] * op_d2[k];
         end
     end
 

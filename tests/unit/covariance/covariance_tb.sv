@@ -190,21 +190,21 @@ module covariance_tb;
     end
 
     // acceptance and buffer rules
-    // full_count follows the two snapshot buffers: a buffer fills at the beat
-    // that completes a kept snapshot and is free once its 32 entries are issued.
+    // full_count follows the two snapshot buffers. A buffer fills at the beat
+    // that completes a kept snapshot and is free after its 32nd entry issues.
     int   frame;
     logic in_phase;
     int   accepted;
     int   consumed;
     int   full_count;
     logic complete_prev;
+    logic freed_prev;
     int   entries_issued;
     int   stream_errs;
     int   done_pulses;
 
     always @(posedge clk) begin
         int   full_now;
-        logic freed;
         if (!rst_n) begin
             if (snap_ready !== 1'b0) begin
                 fail_ready++;
@@ -213,10 +213,10 @@ module covariance_tb;
             in_phase       <= 1'b0;
             full_count     <= 0;
             complete_prev  <= 1'b0;
+            freed_prev     <= 1'b0;
             entries_issued <= 0;
         end else begin
-            freed    = acc_valid && (entries_issued % 32 == 31);
-            full_now = full_count + int'(complete_prev) - int'(freed);
+            full_now = full_count + int'(complete_prev) - int'(freed_prev);
             if (snap_ready !== (in_phase && full_now < 2)) begin
                 fail_ready++;
                 if (fail_ready < 10) begin
@@ -224,10 +224,10 @@ module covariance_tb;
                              frame, accepted, snap_ready, in_phase, full_now);
                 end
             end
-            if (acc_valid !== (full_count > 0)) begin
+            if (acc_valid !== (full_now > 0)) begin
                 fail_issue++;
                 if (fail_issue < 10) begin
-                    $display("FAIL issue: frame %0d acc_valid %b with %0d full buffers", frame, acc_valid, full_count);
+                    $display("FAIL issue: frame %0d acc_valid %b with %0d full buffers", frame, acc_valid, full_now);
                 end
             end
             if (acc_start) begin
@@ -235,9 +235,11 @@ module covariance_tb;
                 accepted      <= 0;
                 full_count    <= 0;
                 complete_prev <= 1'b0;
+                freed_prev    <= 1'b0;
             end else begin
                 full_count    <= full_now;
                 complete_prev <= beat_taken & beat_completes;
+                freed_prev    <= acc_valid && (entries_issued % 32 == 31);
                 if (beat_taken) begin
                     accepted <= accepted + 1;
                     checked_beats++;
