@@ -76,6 +76,10 @@ module chol_tb;
     int          corrupt_zero = 0;
     int          corrupt_shift = 0;
     int          corrupt_floor = 0;
+    int          reset_after = -1;
+    int          early_last = 0;
+    int          skip_free = 0;
+    int          reset_cycles = 4;
 
     always @(posedge clk) cycle <= cycle + 1;
 
@@ -113,6 +117,8 @@ module chol_tb;
 
     // Handshakes are sampled at the falling edge, where every register of the
     // unit has settled, and the testbench drives just after the rising edge.
+    bit abort_load = 1'b0;
+
     task automatic wait_accept(input int gate);
         bit taken;
         do begin
@@ -120,7 +126,7 @@ module chol_tb;
             taken = ld_ready;
             if (taken && start_cycle[gate] < 0) start_cycle[gate] = cycle;
             @(posedge clk);
-        end while (!taken);
+        end while (!taken && !abort_load);
     endtask
 
     // load stream, one gate after another as fast as ld_ready allows
@@ -134,7 +140,7 @@ module chol_tb;
         bank_gate[bank] = gate;
         gapped[gate]    = (gate % 4 == 3);
         start_cycle[gate] = -1;
-        for (int n = 0; n < BEATS; n++) begin
+        for (int n = 0; n < BEATS && !abort_load; n++) begin
             if (gapped[gate]) begin
                 while ($urandom_range(2) == 0) begin
                     ld_valid <= 1'b0;
@@ -146,7 +152,7 @@ module chol_tb;
             ld_diag  <= (n < 16);
             ld_index <= (n < 16) ? 7'(n) : 7'(n - 16);
             ld_data  <= field(gate, 1 + n) ^ ((gate == 0 && n == corrupt_beat) ? 48'h8 : 48'h0);
-            ld_last  <= (n == BEATS - 1);
+            ld_last  <= (n == BEATS - 1) || (gate == 0 && early_last != 0 && n == BEATS - 2);
             ld_floor <= (gate == 0 && corrupt_floor != 0) ? 23'h3FFFFF : header[22:0];
             ld_shift <= header[29:24] ^ ((gate == 0 && corrupt_shift != 0) ? 6'h1 : 6'h0);
             ld_zero  <= header[32] ^ ((gate == 0 && corrupt_zero != 0) ? 1'b1 : 1'b0);
@@ -266,12 +272,46 @@ module chol_tb;
         end
         fac_rd_en <= 1'b0;
         repeat (4) @(posedge clk);
-        fac_free[bank] <= 1'b1;
+        fac_free[bank] <= (skip_free == 0 || bank_gate[bank] != 0);
         @(posedge clk);
         fac_free[bank] <= 1'b0;
         @(negedge clk);
         if (fac_ready[bank]) fail($sformatf("bank %0d still ready after fac_free", bank));
         bank_free[bank] = 1'b1;
+    endtask
+
+    // A core reset part way through the first gate. Everything the unit holds
+    // must be cleared, and the gate is then loaded again from the start.
+    bit reset_done = 1'b0;
+
+    task automatic reset_midway();
+        while (start_cycle[0] < 0) @(posedge clk);
+        while (cycle - start_cycle[0] < reset_after) @(posedge clk);
+        abort_load = 1'b1;
+        @(posedge clk);
+        ld_valid <= 1'b0;
+        ld_last  <= 1'b0;
+        if (reset_cycles > 0) rst_n <= 1'b0;
+        repeat (reset_cycles) begin
+            @(negedge clk);
+            if (ld_ready !== 1'b0) fail("ld_ready high in reset");
+            if (fac_ready !== 2'b00) fail("fac_ready set in reset");
+        end
+        if (reset_cycles == 0) begin
+            @(negedge clk);
+            if (ld_ready !== 1'b0) fail("ld_ready high in reset");
+            if (fac_ready !== 2'b00) fail("fac_ready set in reset");
+        end
+        @(posedge clk);
+        rst_n <= 1'b1;
+        abort_load     = 1'b0;
+        bank_free[0]   = 1'b1;
+        bank_gate[0]   = -1;
+        accepted       = 0;
+        accepted_gates = 0;
+        columns        = 0;
+        reset_done     = 1'b1;
+        $display("reset %0d cycles after the first gate began, for %0d cycles", reset_after, reset_cycles);
     endtask
 
     initial begin
@@ -281,6 +321,10 @@ module chol_tb;
         if (!$value$plusargs("corrupt_zero=%d", corrupt_zero)) corrupt_zero = 0;
         if (!$value$plusargs("corrupt_shift=%d", corrupt_shift)) corrupt_shift = 0;
         if (!$value$plusargs("corrupt_floor=%d", corrupt_floor)) corrupt_floor = 0;
+        if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = -1;
+        if (!$value$plusargs("early_last=%d", early_last)) early_last = 0;
+        if (!$value$plusargs("skip_free=%d", skip_free)) skip_free = 0;
+        if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
         for (int n = 0; n < RECORD * MAX_GATES; n++) begin
             vectors[n] = '1;
         end
@@ -301,12 +345,22 @@ module chol_tb;
         @(negedge clk);
         if (ld_ready !== 1'b1) fail("ld_ready low after reset");
         if (fac_ready !== 2'b00) fail("fac_ready set after reset");
+        for (int gate = 0; gate < MAX_GATES; gate++) begin
+            start_cycle[gate] = -1;
+        end
 
         fork
             begin
+                if (reset_after >= 0) begin
+                    load_gate(0);
+                    while (!reset_done) @(posedge clk);
+                end
                 for (int gate = 0; gate < gates; gate++) begin
                     load_gate(gate);
                 end
+            end
+            begin
+                if (reset_after >= 0) reset_midway();
             end
             begin
                 for (int gate = 0; gate < gates; gate++) begin

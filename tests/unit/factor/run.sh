@@ -67,6 +67,8 @@ run rsqrt pass rsqrt_tb
 run rsqrt_seed2 pass rsqrt_tb +verilator+seed+2
 run chol pass chol_tb
 run chol_seed2 pass chol_tb +verilator+seed+2
+run chol_reset_load pass chol_tb +reset_after=60
+run chol_reset_factor pass chol_tb +reset_after=700 +reset_cycles=1
 
 run rsqrt_bad_input "expected" rsqrt_tb +bad_vector=5000
 run rsqrt_latency_limit "registers with both ends" rsqrt_tb +limit=15
@@ -76,6 +78,10 @@ run chol_bad_shift "shift" chol_tb +corrupt_shift=1
 run chol_bad_floor "ev_clamp" chol_tb +corrupt_floor=1
 run chol_cycle_limit "cycles, above" chol_tb +max_cycles=1000
 run chol_latency_limit "registers with both ends" chol_tb +limit=15
+run chol_early_last "beats accepted" chol_tb +early_last=1
+run chol_no_free "still ready after fac_free" chol_tb +skip_free=1
+run chol_no_reset_load "ld_ready high in reset" chol_tb +reset_after=60 +reset_cycles=0
+run chol_no_reset_done "fac_ready set in reset" chol_tb +reset_after=1400 +reset_cycles=0
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
