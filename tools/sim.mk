@@ -1,0 +1,69 @@
+# Simulator command lines: the top-level testbench in Verilator and the
+# four-state reset check in Poppy. Included by the top Makefile; every path is
+# relative to the repository root.
+
+PDK_ROOT ?= /opt/pdk
+SIM_OUT ?= build/bench
+SIM_JOBS ?= 2
+SIM_PYTHON ?= python3
+
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# the kit's models of the macros and of the clock-gate cell
+SIM_MODELS = \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CELL_VERILOG)/sg13g2_udp.v \
+	$(CELL_VERILOG)/sg13g2_stdcell.v
+
+design_list = $(shell $(SIM_PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+SIM_RTL = $(call design_list,d['files'])
+SIM_BENCH = $(call design_list,d['bench']['files'])
+SIM_TOP = $(call design_list,[d['bench']['top']])
+SIM_PERIOD = $(call design_list,[str(d['clocks'][0]['period_ns'])])
+
+# same switches as the sign-off build, so run times compare
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique -j $(SIM_JOBS) \
+	--MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-build bench-run xstate
+
+bench-build: $(SIM_OUT)/obj/$(SIM_TOP)
+
+$(SIM_OUT)/obj/$(SIM_TOP): design.json $(SIM_RTL) $(SIM_BENCH)
+	mkdir -p $(SIM_OUT)
+	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)/obj -o $(SIM_TOP) \
+		$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_OUT)/build.log 2>&1 || (tail -30 $(SIM_OUT)/build.log; false)
+
+# one run: make bench-run RUN="+test=workload"
+bench-run: bench-build
+	$(SIM_OUT)/obj/$(SIM_TOP) +verilator+seed+1 $(RUN) +period_ns=$(SIM_PERIOD)
+
+# every run of design.json, each judged by its last line, with its cpu time
+bench: bench-build
+	@$(SIM_PYTHON) -c "import json; [print(r) for r in json.load(open('design.json'))['bench']['plusargs']]" | { \
+	  failed=0; total=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+	    log=$(SIM_OUT)/run.$$name.log; \
+	    $(SIM_OUT)/obj/$(SIM_TOP) +verilator+seed+1 $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    verdict=$$(grep -v '^- \|^FIGURE\|^ *$$' $$log | tail -1); \
+	    cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log | tail -1); \
+	    total=$$(echo "$$total + $${cpu:-0}" | bc); \
+	    printf '%-40s %8s s  %s\n' "$$name" "$$cpu" "$$verdict"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  done; \
+	  echo "total cpu $$total s, $$failed failed"; [ $$failed -eq 0 ]; }
+
+# four-state: no control output unknown after reset
+XSTATE_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xstate_tb --seed 1
+xstate:
+	mkdir -p $(SIM_OUT)
+	poppy sim $(XSTATE_FLAGS) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv > $(SIM_OUT)/xstate.log 2>&1; \
+		status=$$?; tail -5 $(SIM_OUT)/xstate.log; exit $$status
