@@ -1,0 +1,1066 @@
+module capon_tb;
+
+  localparam real HCLK_PERIOD_NS = 20.0;
+
+  // inputs change this long after the edge that launches them, outputs are read at the edge
+  localparam real SKEW_NS = 1.0;
+  localparam int GATES = 16;
+  localparam int PIXELS = 256;
+  localparam int FRAME_PIXELS = GATES * PIXELS;
+  localparam int STEER_WORDS = PIXELS * 16;
+  localparam int LANES = 6;
+
+  // minimum reset lengths, in cycles of each reset's own clock
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int FABRIC_RESET_CYCLES = 2;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_WIN_START = 16'h000C;
+  localparam logic [15:0] REG_PULSES = 16'h0010;
+  localparam logic [15:0] REG_LOAD = 16'h0014;
+  localparam logic [15:0] REG_GATE_FLAGS = 16'h0018;
+  localparam logic [15:0] REG_FRAMES = 16'h001C;
+  localparam logic [15:0] STEER_BASE = 16'h8000;
+  localparam logic [31:0] ID_VALUE = {24'hCA9011, 8'(LANES)};
+
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_CONT = 32'h2;
+  localparam logic [31:0] CTRL_IRQ_EN = 32'h4;
+  localparam logic [31:0] ST_BUSY = 32'h01;
+  localparam logic [31:0] ST_PROCESS = 32'h02;
+  localparam logic [31:0] ST_DONE = 32'h04;
+  localparam logic [31:0] ST_STICKY = 32'h7C;
+
+  // cfg.hex layout
+  localparam int CFG_BEATS = 0;
+  localparam int CFG_FRAMES = 1;
+  localparam int CFG_SEGMENTS = 8;
+  localparam int CFG_FRAME_BASE = 16;
+  localparam int CFG_FRAME_WORDS = 16;
+
+  localparam int MAX_BEATS = 40000;
+  localparam int MAX_PIXELS = 4 * FRAME_PIXELS;
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  logic [47:0] snap_data;
+  logic snap_valid;
+  logic snap_sop;
+  logic snap_ready;
+  logic [47:0] pix_data;
+  logic pix_valid;
+  logic pix_ready;
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  capon dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .snap_data(snap_data),
+    .snap_valid(snap_valid),
+    .snap_sop(snap_sop),
+    .snap_ready(snap_ready),
+    .pix_data(pix_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  string test_name;
+  string case_dir;
+  int errors;
+  longint cycle;
+  longint hcycle;
+  real clk_period_ns;
+  real hclk_phase_ns;
+  real watchdog_us;
+
+  logic [31:0] cfg [0:255];
+  logic [63:0] stream [0:MAX_BEATS-1];
+  logic [31:0] steer [0:STEER_WORDS-1];
+  logic [47:0] expected [0:MAX_PIXELS-1];
+
+  // verdict
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns [%s]: %s", $realtime, test_name, message);
+    if (errors >= 12) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // clocks
+
+  initial begin
+    clk_period_ns = 7.692;
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("clk period %.3f ns", clk_period_ns);
+    end
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk_phase_ns = 2.9;
+    if ($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns)) begin
+      $display("hclk phase %.3f ns", hclk_phase_ns);
+    end
+    hclk = 1'b0;
+    #(hclk_phase_ns);
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  initial begin
+    watchdog_us = 6000.0;
+    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      $display("watchdog %.0f us", watchdog_us);
+    end
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %.0f us in test %s", watchdog_us, test_name);
+    $finish;
+  end
+
+  // resets
+
+  realtime core_reset_time;
+
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (cycles) @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // released at an hclk edge, as AHB-Lite requires
+  task automatic fabric_reset(input int cycles);
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #(SKEW_NS);
+    hresetn = 1'b1;
+    ahb_drive_time = $realtime;
+  endtask
+
+  // a core reset makes every port refuse transfers, from the first edge after it is asserted
+  bit ports_checked;
+  always @(posedge clk) begin
+    if (ports_checked && !rst_n && $realtime > core_reset_time) begin
+      if (snap_ready) fail("snap_ready high while rst_n is asserted");
+      if (pix_valid) fail("pix_valid high while rst_n is asserted");
+    end
+  end
+
+  // AHB-Lite master
+
+  logic ahb_error_first;
+  bit ahb_trace;
+  initial ahb_trace = $test$plusargs("trace");
+
+  // ERROR takes two cycles, the first with hreadyout low
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_error_first <= 1'b0;
+    end else begin
+      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) begin
+        fail("ERROR response not completed in its second cycle");
+      end
+      if (!ahb_error_first && ahb_hresp && ahb_hreadyout) begin
+        fail("ERROR response without its first cycle");
+      end
+      ahb_error_first <= ahb_hresp && !ahb_hreadyout;
+    end
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+  endtask
+
+  // a transfer starts at a drive point, just after an hclk edge
+  realtime ahb_drive_time;
+
+  task automatic ahb_align();
+    if ($realtime != ahb_drive_time) begin
+      @(posedge hclk);
+      #(SKEW_NS);
+      ahb_drive_time = $realtime;
+    end
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(posedge hclk);
+    #(SKEW_NS);
+    ahb_drive_time = $realtime;
+  endtask
+
+  // one transfer, started at the current hclk edge; aborted if hresetn falls
+  task automatic ahb_transfer(input logic write, input logic [15:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output logic error, output bit aborted);
+    int waits;
+    aborted = 1'b0;
+    error = 1'b0;
+    rdata = 32'h0;
+    ahb_align();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hresetn && !ahb_hreadyout && waits < 1000);
+    #(SKEW_NS);
+    ahb_drive_time = $realtime;
+    ahb_idle();
+    if (!hresetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    ahb_hwdata = write ? wdata : 32'($urandom);
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hresetn && !ahb_hreadyout && waits < 2000);
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    #(SKEW_NS);
+    ahb_drive_time = $realtime;
+    if (!hresetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    if (waits >= 2000) begin
+      fail($sformatf("AHB transfer to %04h never completed", addr));
+    end
+    if (ahb_trace) $display("%0.1f ns: %s %04h size %0d %08h %s", $realtime, write ? "write" : "read ", addr, size,
+                            write ? wdata : rdata, error ? "ERROR" : "OKAY");
+  endtask
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b1, addr, 3'd2, data, rdata, error, aborted);
+    if (error || aborted) fail($sformatf("write %08h to %04h got %s", data, addr, aborted ? "no response" : "ERROR"));
+  endtask
+
+  task automatic ahb_write_error(input logic [15:0] addr, input logic [31:0] data, input logic [2:0] size);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b1, addr, size, data, rdata, error, aborted);
+    if (!error || aborted) fail($sformatf("write to %04h size %0d got OKAY, expected ERROR", addr, size));
+  endtask
+
+  task automatic ahb_read_error(input logic [15:0] addr, input logic [2:0] size);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b0, addr, size, 32'h0, rdata, error, aborted);
+    if (!error || aborted) fail($sformatf("read of %04h size %0d got OKAY, expected ERROR", addr, size));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data);
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b0, addr, 3'd2, 32'h0, data, error, aborted);
+    if (error || aborted) fail($sformatf("read of %04h got %s", addr, aborted ? "no response" : "ERROR"));
+  endtask
+
+  task automatic ahb_check(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: read %08h from %04h, expected %08h (mask %08h)", what, data, addr, value, mask));
+    end
+  endtask
+
+  // back-to-back writes, each address phase in the data phase of the one before
+  task automatic ahb_write_block(input int first, input int count);
+    int waits;
+    logic failed;
+    ahb_align();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_haddr = STEER_BASE + 16'(4 * first);
+    for (int k = 0; k <= count; k++) begin
+      waits = 0;
+      do begin
+        @(posedge hclk);
+        waits++;
+      end while (!ahb_hreadyout && waits < 2000);
+      failed = !ahb_hreadyout || ahb_hresp;
+      #(SKEW_NS);
+      ahb_drive_time = $realtime;
+      if (failed) begin
+        fail($sformatf("steering write %0d got %s", first + k - 1, ahb_hreadyout ? "ERROR" : "no response"));
+        ahb_idle();
+        return;
+      end
+      if (k < count) begin
+        ahb_hwdata = steer[first + k];
+      end
+      if (k + 1 < count) begin
+        ahb_haddr = STEER_BASE + 16'(4 * (first + k + 1));
+      end else begin
+        ahb_idle();
+      end
+    end
+  endtask
+
+  // polls ID until the core answers, after a core reset
+  task automatic wait_core_alive(output int attempts);
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    attempts = 0;
+    do begin
+      hclk_cycles(1);
+      ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
+      attempts++;
+      if (!error && data !== ID_VALUE) fail($sformatf("ID read %08h after reset", data));
+    end while (error && attempts < 64);
+    if (error) fail("the core never answered after its reset");
+  endtask
+
+  // snapshot source
+
+  int src_ptr;
+  int src_stop;
+  int src_count;
+  int src_idle;
+  int src_idle_for;
+  int src_jump;
+  longint beats_accepted;
+  longint last_beat_cycle;
+
+  initial begin
+    snap_valid = 1'b0;
+    snap_sop = 1'b0;
+    snap_data = 48'h0;
+    src_ptr = 0;
+    src_stop = 0;
+    src_count = 0;
+    src_idle_for = -1;
+    src_jump = -1;
+    beats_accepted = 0;
+    forever begin
+      @(posedge clk);
+      if (snap_valid && snap_ready) begin
+        beats_accepted++;
+        last_beat_cycle = cycle;
+        src_ptr++;
+      end
+      #(SKEW_NS);
+      if (src_jump >= 0) begin
+        src_ptr = src_jump;
+        src_jump = -1;
+        src_idle_for = -1;
+        snap_valid = 1'b0;
+      end else if (!(snap_valid && !snap_ready)) begin
+        if (src_ptr >= src_stop || src_ptr >= src_count) begin
+          snap_valid = 1'b0;
+          snap_sop = 1'($urandom);
+          snap_data = {16'($urandom), 32'($urandom)};
+        end else begin
+          if (src_idle_for != src_ptr) begin
+            src_idle_for = src_ptr;
+            src_idle = int'(stream[src_ptr][52:49]);
+          end
+          if (src_idle > 0) begin
+            src_idle--;
+            snap_valid = 1'b0;
+            snap_sop = 1'($urandom);
+            snap_data = {16'($urandom), 32'($urandom)};
+          end else begin
+            snap_valid = 1'b1;
+            snap_sop = stream[src_ptr][48];
+            snap_data = stream[src_ptr][47:0];
+          end
+        end
+      end
+    end
+  end
+
+  // pixel sink
+
+  int exp_frame;
+  int exp_base;
+  int exp_count;
+  longint pixels_taken;
+  longint last_pixel_cycle;
+  longint gate_end_cycle [0:GATES-1];
+  longint gate_cycles_max;
+  int ready_mode;
+  int ready_low;
+  bit measure_gates;
+
+  function automatic logic next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return 1'($urandom);
+      2: return ($urandom % 8) == 0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  initial begin
+    pix_ready = 1'b0;
+    exp_frame = -1;
+    exp_count = 0;
+    pixels_taken = 0;
+    gate_cycles_max = 0;
+    ready_mode = 0;
+    ready_low = 0;
+    forever begin
+      @(posedge clk);
+      if (pix_valid && pix_ready) take_pixel(pix_data);
+      #(SKEW_NS);
+      if (ready_low > 0) begin
+        ready_low--;
+        pix_ready = 1'b0;
+      end else begin
+        pix_ready = next_ready();
+      end
+    end
+  end
+
+  task automatic take_pixel(input logic [47:0] word);
+    int gate;
+    int pixel;
+    logic [47:0] want;
+    pixels_taken++;
+    last_pixel_cycle = cycle;
+    if (exp_frame < 0 || exp_count >= FRAME_PIXELS) begin
+      fail($sformatf("pixel %012h arrived when none was expected", word));
+      return;
+    end
+    gate = exp_count / PIXELS;
+    pixel = exp_count % PIXELS;
+    want = expected[exp_base + exp_count];
+    if (int'(word[47:44]) != gate || int'(word[43:36]) != pixel) begin
+      fail($sformatf("frame %0d pixel %0d: got gate %0d pixel %0d, expected gate %0d pixel %0d (word %012h)",
+                     exp_frame, exp_count, word[47:44], word[43:36], gate, pixel, word));
+    end else if (word !== want) begin
+      fail($sformatf("frame %0d gate %0d pixel %0d: got %012h, expected %012h (flags %b/%b, exponent %0d/%0d, mantissa %07h/%07h)",
+                     exp_frame, gate, pixel, word, want, word[35:34], want[35:34],
+                     int'(word[33:27]) - 64, int'(want[33:27]) - 64, word[26:0], want[26:0]));
+    end
+    if (pixel == PIXELS - 1) begin
+      gate_end_cycle[gate] = cycle;
+      if (gate > 0 && cycle - gate_end_cycle[gate - 1] > gate_cycles_max) begin
+        gate_cycles_max = cycle - gate_end_cycle[gate - 1];
+      end
+    end
+    exp_count++;
+  endtask
+
+  task automatic expect_frame(input int frame);
+    exp_frame = frame;
+    exp_base = int'(cfg[CFG_FRAME_BASE + CFG_FRAME_WORDS * frame + 7]);
+    exp_count = 0;
+  endtask
+
+  task automatic wait_pixels(input int count, input longint limit);
+    longint start;
+    start = cycle;
+    while (exp_count < count && cycle - start < limit) @(posedge clk);
+    if (exp_count < count) begin
+      fail($sformatf("frame %0d: %0d of %0d pixels after %0d cycles", exp_frame, exp_count, count, limit));
+    end
+  endtask
+
+  task automatic wait_beats(input longint count, input longint limit);
+    longint start;
+    start = cycle;
+    while (beats_accepted < count && cycle - start < limit) @(posedge clk);
+    if (beats_accepted < count) fail($sformatf("%0d of %0d beats accepted", beats_accepted, count));
+  endtask
+
+  // case files
+
+  task automatic load_case();
+    case_dir = {"tests/cases/bench/", test_name};
+    $readmemh({case_dir, "/cfg.hex"}, cfg);
+    $readmemh({case_dir, "/stream.hex"}, stream);
+    $readmemh({case_dir, "/steer.hex"}, steer);
+    $readmemh({case_dir, "/pixels.hex"}, expected);
+    src_count = int'(cfg[CFG_BEATS]);
+    $display("case %s: %0d beats, %0d frames", test_name, src_count, cfg[CFG_FRAMES]);
+  endtask
+
+  function automatic logic [31:0] frame_cfg(input int frame, input int field);
+    return cfg[CFG_FRAME_BASE + CFG_FRAME_WORDS * frame + field];
+  endfunction
+
+  function automatic int segment(input int index);
+    return int'(cfg[CFG_SEGMENTS + index]);
+  endfunction
+
+  // sequences
+
+  // both resets at their minimum length, from whatever state the design starts in
+  task automatic bring_up();
+    int attempts;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    hresetn = 1'b0;
+    ahb_idle();
+    ahb_haddr = 16'h0;
+    ahb_hwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h0;
+    fork
+      begin
+        // from a random start the reset net can begin low, so a flop only sees it at its first edge
+        repeat (2) @(posedge clk);
+        #(SKEW_NS);
+        ports_checked = 1'b1;
+        repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
+        #(clk_period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+        #(SKEW_NS);
+        hresetn = 1'b1;
+      end
+    join
+    wait_core_alive(attempts);
+  endtask
+
+  task automatic check_idle_registers(input int frames);
+    ahb_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    ahb_check(REG_CTRL, 32'h0, 32'h7, "CTRL after reset");
+    ahb_check(REG_STATUS, 32'h0, 32'h7F, "STATUS after reset");
+    ahb_check(REG_FRAMES, 32'(frames), 32'hFFFF, "FRAMES after reset");
+    if (irq) fail("irq high after reset");
+  endtask
+
+  task automatic load_steering();
+    logic [31:0] data;
+    ahb_write_block(0, STEER_WORDS);
+    for (int p = 0; p < PIXELS; p += 37) begin
+      for (int i = 0; i < 16; i += 5) begin
+        ahb_check(STEER_BASE + 16'(64 * p + 4 * i), steer[16 * p + i], 32'hFFFFFFFF, "steering readback");
+      end
+    end
+  endtask
+
+  task automatic check_steering_sample(input string what);
+    int pixel;
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < 2; e++) begin
+        pixel = 64 * s + 63 * e;
+        for (int i = 0; i < 16; i++) begin
+          ahb_check(STEER_BASE + 16'(64 * pixel + 4 * i), steer[16 * pixel + i], 32'hFFFFFFFF, what);
+        end
+      end
+    end
+  endtask
+
+  task automatic configure(input int frame);
+    ahb_write(REG_WIN_START, frame_cfg(frame, 0));
+    ahb_write(REG_PULSES, frame_cfg(frame, 1));
+    ahb_write(REG_LOAD, frame_cfg(frame, 2));
+    ahb_check(REG_WIN_START, frame_cfg(frame, 0), 32'hFF, "WIN_START");
+    ahb_check(REG_PULSES, frame_cfg(frame, 1), 32'hFF, "PULSES");
+    ahb_check(REG_LOAD, frame_cfg(frame, 2), 32'hFFFF, "LOAD");
+  endtask
+
+  task automatic start(input logic [31:0] mode);
+    ahb_write(REG_CTRL, CTRL_START | mode);
+    ahb_check(REG_CTRL, mode, 32'h7, "CTRL after START");
+  endtask
+
+  task automatic wait_irq(input longint limit);
+    longint start_cycle;
+    start_cycle = hcycle;
+    while (!irq && hcycle - start_cycle < limit) @(posedge hclk);
+    if (!irq) fail("irq did not rise at the end of the frame");
+  endtask
+
+  // the frame's own status, then clear its sticky bits
+  task automatic check_frame_status(input int frame, input int frames_done, input logic [31:0] busy);
+    logic [31:0] status;
+    status = frame_cfg(frame, 3);
+    ahb_check(REG_STATUS, status | busy, 32'h7F, $sformatf("STATUS after frame %0d", frame));
+    ahb_check(REG_GATE_FLAGS, frame_cfg(frame, 4), 32'hFFFF, $sformatf("GATE_FLAGS after frame %0d", frame));
+    ahb_check(REG_FRAMES, 32'(frames_done), 32'hFFFF, "FRAMES");
+    ahb_write(REG_STATUS, ST_STICKY);
+    ahb_check(REG_STATUS, busy, 32'h7F, "STATUS after clearing");
+    hclk_cycles(6);
+    if (irq) fail("irq still high after DONE was cleared");
+  endtask
+
+  // polls STATUS while a frame runs; every read must show BUSY
+  task automatic poll_busy(input int reads, input int gap);
+    for (int k = 0; k < reads; k++) begin
+      hclk_cycles(gap);
+      if (exp_count > 16 && exp_count < FRAME_PIXELS - 64) begin
+        ahb_check(REG_STATUS, ST_BUSY | ST_PROCESS, ST_BUSY | ST_PROCESS, "STATUS while imaging");
+      end else begin
+        ahb_check(REG_STATUS, ST_BUSY, ST_BUSY, "STATUS while busy");
+      end
+    end
+  endtask
+
+  // one frame from START to its cleared status
+  task automatic run_frame(input int frame, input int frames_done, input logic [31:0] mode);
+    configure(frame);
+    src_stop = src_count;
+    expect_frame(frame);
+    start(mode | CTRL_IRQ_EN);
+    poll_busy(4, 500);
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    check_frame_status(frame, frames_done, 32'h0);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+    src_jump = segment(0);
+    measure_gates = 1'b1;
+    run_frame(0, 1, 32'h0);
+    $display("FIGURE gate_cycles %0d", gate_cycles_max);
+    if (gate_cycles_max > 6000) fail($sformatf("gate_cycles %0d over the specification's 6000", gate_cycles_max));
+  endtask
+
+  task automatic test_loads();
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+    src_jump = segment(0);
+    run_frame(0, 1, 32'h0);
+  endtask
+
+  task automatic test_stall();
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+    src_jump = segment(0);
+    configure(0);
+    src_stop = src_count;
+    expect_frame(0);
+    start(CTRL_IRQ_EN);
+
+    // hold the port from the first pixel on, so the FIFO fills and generations are skipped
+    ready_mode = 3;
+    while (pix_valid !== 1'b1) @(posedge clk);
+    repeat (15000) @(posedge clk);
+    ready_mode = 2;
+    wait_pixels(700, 200000);
+    ready_mode = 1;
+    wait_pixels(1500, 200000);
+    ready_low = 9000;
+    ready_mode = 0;
+    wait_pixels(2600, 200000);
+    ready_mode = 2;
+    wait_pixels(3000, 200000);
+    ready_mode = 0;
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    check_frame_status(0, 1, 32'h0);
+  endtask
+
+  // two continuous frames; the second source segment waits until the first frame is checked
+  task automatic test_two_frames();
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+    src_jump = segment(0);
+    src_stop = segment(1);
+    configure(0);
+    expect_frame(0);
+    start(CTRL_CONT | CTRL_IRQ_EN);
+
+    // registers written during a frame apply from the next one
+    wait_beats(100, 20000);
+    ahb_write(REG_LOAD, frame_cfg(1, 2));
+    ahb_write(REG_PULSES, frame_cfg(1, 1));
+    ahb_write(REG_WIN_START, frame_cfg(1, 0));
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    check_frame_status(0, 1, ST_BUSY);
+
+    expect_frame(1);
+    src_stop = src_count;
+    ahb_write(REG_CTRL, CTRL_IRQ_EN);
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    check_frame_status(1, 2, 32'h0);
+  endtask
+
+  task automatic test_rst_core();
+    int attempts;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+
+    // reset during accumulation, with a beat offered
+    src_jump = segment(0);
+    src_stop = segment(1);
+    configure(0);
+    start(CTRL_IRQ_EN);
+    wait_beats(300, 20000);
+    fork
+      core_reset(40);
+      begin
+        hclk_cycles(2);
+        ahb_read_error(REG_STATUS, 3'd2);
+        ahb_write_error(STEER_BASE + 16'h0040, 32'h1234_5678, 3'd2);
+      end
+    join
+    hclk_cycles(1);
+    ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
+    if (!error && data !== ID_VALUE) fail($sformatf("ID read %08h in the first cycle after rst_n", data));
+    wait_core_alive(attempts);
+    $display("core answered after %0d reads", attempts);
+    check_idle_registers(0);
+    if (snap_ready) fail("snap_ready high after a core reset without START");
+
+    // reset during imaging
+    src_jump = segment(1);
+    src_stop = src_count;
+    configure(0);
+    expect_frame(0);
+    start(CTRL_IRQ_EN);
+    wait_pixels(3 * PIXELS + 100, 400000);
+    core_reset(CORE_RESET_CYCLES);
+    exp_frame = -1;
+    wait_core_alive(attempts);
+    check_idle_registers(0);
+    check_steering_sample("steering after a core reset");
+    ahb_check(STEER_BASE + 16'h0040, steer[16], 32'hFFFFFFFF, "steering word written while the core was in reset");
+
+    // the same data again
+    src_jump = segment(1);
+    run_frame(1, 1, 32'h0);
+  endtask
+
+  task automatic test_rst_fabric();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    load_case();
+    bring_up();
+    check_idle_registers(0);
+    load_steering();
+    src_jump = segment(0);
+    configure(0);
+    src_stop = src_count;
+    expect_frame(0);
+    start(CTRL_IRQ_EN);
+
+    // fabric reset during accumulation, in the middle of a read
+    wait_beats(200, 20000);
+    fork
+      begin
+        ahb_transfer(1'b0, REG_PULSES, 3'd2, 32'h0, data, error, aborted);
+      end
+      begin
+        hclk_cycles(2);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    if (!aborted && (error || data[7:0] !== frame_cfg(0, 1))) fail($sformatf("read across hresetn gave %08h", data));
+
+    // a write in the first cycle after hresetn rises
+    ahb_write(REG_WIN_START, 32'h0000_00A5);
+    ahb_check(REG_WIN_START, 32'h0000_00A5, 32'hFF, "write in the first cycle after hresetn");
+    ahb_check(REG_PULSES, frame_cfg(0, 1), 32'hFF, "read after hresetn");
+
+    // again during imaging, in the middle of a steering write
+    wait_pixels(5 * PIXELS, 400000);
+    fork
+      begin
+        ahb_transfer(1'b1, STEER_BASE + 16'h0100, 3'd2, steer[64], data, error, aborted);
+      end
+      begin
+        hclk_cycles(3);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    ahb_write(REG_LOAD, 32'h0000_0123);
+    ahb_check(REG_LOAD, 32'h0000_0123, 32'hFFFF, "write in the first cycle after hresetn");
+    ahb_check(STEER_BASE + 16'h0100, steer[64], 32'hFFFFFFFF, "steering word after hresetn");
+    poll_busy(3, 200);
+
+    // the frame goes on to its end
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    check_frame_status(0, 1, 32'h0);
+    ahb_check(REG_WIN_START, 32'h0000_00A5, 32'hFF, "WIN_START at the end");
+  endtask
+
+  task automatic test_ahb_errors();
+    logic [15:0] bad [0:9];
+    bring_up();
+    check_idle_registers(0);
+    ahb_write(REG_WIN_START, 32'h0000_0011);
+    ahb_write(REG_PULSES, 32'h0000_0022);
+    ahb_write(REG_LOAD, 32'h0000_3333);
+    ahb_write(STEER_BASE, 32'hCAFE_F00D);
+    ahb_write(16'hBFFC, 32'h0BAD_BEEF);
+
+    bad = '{16'h0020, 16'h0024, 16'h00FC, 16'h0100, 16'h1000, 16'h4000, 16'h7FFC, 16'hC000, 16'hE000, 16'hFFFC};
+    foreach (bad[k]) begin
+      ahb_read_error(bad[k], 3'd2);
+      ahb_write_error(bad[k], 32'hFFFF_FFFF, 3'd2);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_read_error(REG_WIN_START, 3'(size));
+        ahb_write_error(REG_WIN_START, 32'h0000_0077, 3'(size));
+        ahb_read_error(STEER_BASE, 3'(size));
+        ahb_write_error(STEER_BASE, 32'h0000_0000, 3'(size));
+      end
+    end
+    ahb_write_error(REG_PULSES, 32'h0, 3'd2);
+    ahb_write_error(REG_LOAD, 32'h0, 3'd2);
+    ahb_check(REG_WIN_START, 32'h0000_0011, 32'hFF, "WIN_START after refused writes");
+    ahb_check(REG_PULSES, 32'h0000_0022, 32'hFF, "PULSES after refused writes");
+    ahb_check(REG_LOAD, 32'h0000_3333, 32'hFFFF, "LOAD after refused writes");
+    ahb_check(STEER_BASE, 32'hCAFE_F00D, 32'hFFFFFFFF, "steering word after refused writes");
+    ahb_check(16'hBFFC, 32'h0BAD_BEEF, 32'hFFFFFFFF, "last steering word");
+
+    // STATUS bits are read-only or write-one-to-clear
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_check(REG_STATUS, 32'h0, 32'h7F, "STATUS after writing ones");
+
+    // everything that needs the core gets ERROR while it is in reset
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    hclk_cycles(4);
+    ahb_read_error(REG_ID, 3'd2);
+    ahb_read_error(REG_STATUS, 3'd2);
+    ahb_write_error(REG_WIN_START, 32'h0000_0055, 3'd2);
+    ahb_read_error(STEER_BASE, 3'd2);
+    ahb_write_error(STEER_BASE, 32'h0000_0000, 3'd2);
+    ahb_write_error(16'h0100, 32'h0000_0000, 3'd2);
+    #(clk_period_ns / 3.0);
+    rst_n = 1'b1;
+    begin
+      int attempts;
+      wait_core_alive(attempts);
+    end
+    ahb_check(STEER_BASE, 32'hCAFE_F00D, 32'hFFFFFFFF, "steering word after writes refused in reset");
+    check_idle_registers(0);
+  endtask
+
+  // resets swept across the cycles of one access between the clocks
+  task automatic test_reset_sweep();
+    int attempts;
+    int span;
+    longint begun;
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] value;
+    logic error;
+    bit aborted;
+    bring_up();
+    check_idle_registers(0);
+
+    // the span of one access and its return to idle, in hclk cycles
+    begun = hcycle;
+    ahb_write(STEER_BASE, 32'h5555_0000);
+    span = int'(hcycle - begun) + 6;
+    $display("one access takes %0d hclk cycles", span - 6);
+    for (int k = 0; k < 64; k++) begin
+      ahb_write(STEER_BASE + 16'(4 * k), 32'hA000_0000 | 32'(k));
+    end
+
+    // core reset alone, at each core cycle of a write
+    for (int k = 0; k < (span * 20) / 8 + 2; k++) begin
+      old = 32'hA000_0000 | 32'(k % 64);
+      value = 32'hB000_0000 | 32'(k);
+      fork
+        ahb_transfer(1'b1, STEER_BASE + 16'(4 * (k % 64)), 3'd2, value, data, error, aborted);
+        begin
+          repeat (k) @(posedge clk);
+          #(clk_period_ns / 3.0);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      wait_core_alive(attempts);
+      ahb_read(STEER_BASE + 16'(4 * (k % 64)), data);
+      if (error && data !== old) fail($sformatf("core reset at cycle %0d: write got ERROR but changed the word to %08h", k, data));
+      if (!error && data !== value) fail($sformatf("core reset at cycle %0d: write got OKAY but the word is %08h", k, data));
+      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64), 32'hFFFFFFFF,
+                $sformatf("neighbour after core reset at cycle %0d", k));
+      ahb_write(STEER_BASE + 16'(4 * (k % 64)), old);
+      check_idle_registers(0);
+    end
+
+    // fabric reset alone, at each hclk cycle of a read and of a write
+    for (int k = 0; k < span; k++) begin
+      fork
+        ahb_transfer(1'b0, STEER_BASE + 16'(4 * (k % 64)), 3'd2, 32'h0, data, error, aborted);
+        begin
+          repeat (k) @(posedge hclk);
+          #(HCLK_PERIOD_NS / 2.0);
+          fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      if (!aborted && (error || data !== (32'hA000_0000 | 32'(k % 64)))) begin
+        fail($sformatf("fabric reset at cycle %0d: read gave %08h", k, data));
+      end
+      ahb_check(STEER_BASE + 16'(4 * ((k + 7) % 64)), 32'hA000_0000 | 32'((k + 7) % 64), 32'hFFFFFFFF,
+                $sformatf("first read after fabric reset at cycle %0d", k));
+      value = 32'hC000_0000 | 32'(k);
+      fork
+        ahb_transfer(1'b1, STEER_BASE + 16'(4 * (k % 64)), 3'd2, value, data, error, aborted);
+        begin
+          repeat (k) @(posedge hclk);
+          #(HCLK_PERIOD_NS / 4.0);
+          fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      ahb_write(REG_WIN_START, 32'(k));
+      ahb_read(STEER_BASE + 16'(4 * (k % 64)), data);
+      if (data !== value && data !== (32'hA000_0000 | 32'(k % 64))) begin
+        fail($sformatf("fabric reset at cycle %0d: write left %08h", k, data));
+      end
+      if (!aborted && !error && data !== value) fail($sformatf("fabric reset at cycle %0d: write got OKAY but left %08h", k, data));
+      ahb_check(REG_WIN_START, 32'(k), 32'hFF, $sformatf("register after fabric reset at cycle %0d", k));
+      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64), 32'hFFFFFFFF,
+                $sformatf("neighbour after fabric reset at cycle %0d", k));
+      ahb_write(STEER_BASE + 16'(4 * (k % 64)), 32'hA000_0000 | 32'(k % 64));
+    end
+
+    // both together, at minimum length
+    for (int k = 0; k < span; k++) begin
+      fork
+        ahb_transfer(1'b1, STEER_BASE + 16'(4 * (k % 64)), 3'd2, 32'hD000_0000 | 32'(k), data, error, aborted);
+        begin
+          repeat (k) @(posedge hclk);
+          #(HCLK_PERIOD_NS / 3.0);
+          fork
+            core_reset(CORE_RESET_CYCLES);
+            fabric_reset(FABRIC_RESET_CYCLES);
+          join
+        end
+      join
+      wait_core_alive(attempts);
+      ahb_read(STEER_BASE + 16'(4 * (k % 64)), data);
+      if (data !== (32'hD000_0000 | 32'(k)) && data !== (32'hA000_0000 | 32'(k % 64))) begin
+        fail($sformatf("both resets at cycle %0d: write left %08h", k, data));
+      end
+      check_idle_registers(0);
+      ahb_write(STEER_BASE + 16'(4 * (k % 64)), 32'hA000_0000 | 32'(k % 64));
+    end
+    for (int k = 0; k < 64; k++) begin
+      ahb_check(STEER_BASE + 16'(4 * k), 32'hA000_0000 | 32'(k), 32'hFFFFFFFF, "steering words after the sweeps");
+    end
+    if (pixels_taken != 0) fail("pixels without a frame");
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    hcycle = 0;
+    measure_gates = 1'b0;
+    ports_checked = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "loads_min": test_loads();
+      "loads_full": test_loads();
+      "stall": test_stall();
+      "frame_edges": test_two_frames();
+      "window_gap": test_two_frames();
+      "rst_core": test_rst_core();
+      "rst_fabric": test_rst_fabric();
+      "ahb_errors": test_ahb_errors();
+      "reset_sweep": test_reset_sweep();
+      default: fail({"no test named ", test_name});
+    endcase
+    repeat (20) @(posedge clk);
+    if (exp_frame >= 0 && exp_count != 0 && exp_count != FRAME_PIXELS) fail("a frame was left incomplete");
+    finish_bench();
+  end
+
+endmodule
