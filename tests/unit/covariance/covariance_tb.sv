@@ -35,7 +35,7 @@ module covariance_tb;
     int checked_words;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     always #3.846 clk = ~clk;
 
@@ -419,6 +419,10 @@ module covariance_tb;
         checked_words = 0;
         load_cycles_max = 0;
         load_cycles_min = 1 << 30;
+
+        // reset by an edge, so that it acts before the first clock
+        #1;
+        rst_n = 1'b0;
 
         if (!$value$plusargs("case=%s", case_name)) begin
             case_name = "random";
