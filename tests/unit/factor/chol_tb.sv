@@ -117,6 +117,7 @@ module chol_tb;
 
     // Handshakes are sampled at the falling edge, where every register of the
     // unit has settled, and the testbench drives just after the rising edge.
+    // Cycle counts are taken at the rising edge only, by the monitors below.
     bit abort_load = 1'b0;
 
     task automatic wait_accept(input int gate);
@@ -124,7 +125,6 @@ module chol_tb;
         do begin
             @(negedge clk);
             taken = ld_ready;
-            if (taken && start_cycle[gate] < 0) start_cycle[gate] = cycle;
             @(posedge clk);
         end while (!taken && !abort_load);
     endtask
@@ -136,10 +136,10 @@ module chol_tb;
         bank   = gate % 2;
         header = field(gate, 0);
         while (!bank_free[bank]) @(posedge clk);
+        @(posedge clk);
         bank_free[bank] = 1'b0;
         bank_gate[bank] = gate;
         gapped[gate]    = (gate % 4 == 3);
-        start_cycle[gate] = -1;
         for (int n = 0; n < BEATS && !abort_load; n++) begin
             if (gapped[gate]) begin
                 while ($urandom_range(2) == 0) begin
@@ -168,6 +168,7 @@ module chol_tb;
 
     always @(posedge clk) begin
         if (rst_n && ld_valid && ld_ready) begin
+            if (accepted == 0) start_cycle[accepted_gates] = cycle;
             accepted++;
             if (ld_last) begin
                 if (accepted != BEATS) fail($sformatf("gate %0d: %0d beats accepted", accepted_gates, accepted));
