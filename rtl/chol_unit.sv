@@ -81,7 +81,6 @@ module chol_unit
     // write-back of a column
     logic [3:0]  feed_row;
     logic        feed_valid;
-    logic        feed_part;
     logic        root_write;
     logic        result_valid;
     logic [3:0]  result_row;
@@ -118,7 +117,6 @@ module chol_unit
             cross_addr <= CROSS_BASE;
             feed_row   <= 4'd0;
             feed_valid <= 1'b0;
-            feed_part  <= 1'b0;
             root_write <= 1'b0;
             ld_ready   <= 1'b0;
         end else begin
@@ -163,17 +161,13 @@ module chol_unit
                         root_write <= 1'b1;
                         feed_row   <= column + 4'd1;
                         feed_valid <= (column != 4'd15);
-                        feed_part  <= 1'b0;
                     end
                 end
 
                 default: begin
                     if (feed_valid) begin
-                        feed_part <= !feed_part;
-                        if (feed_part) begin
-                            feed_row   <= feed_row + 4'd1;
-                            feed_valid <= (feed_row != 4'd15);
-                        end
+                        feed_row   <= feed_row + 4'd1;
+                        feed_valid <= (feed_row != 4'd15);
                     end
                     if (write_end) begin
                         if (column == 4'd15) begin
@@ -375,14 +369,35 @@ module chol_unit
     assign b_re = second[23:0];
     assign b_im = second[47:24];
 
+    // While a column is written back the first two products scale its sums
+    // by r(j). A 28-bit sum is taken as its upper 24 bits times 16 plus its low
+    // nibble, whose product with r(j) is added apart.
+    logic [55:0]  column_sum [15];
+    logic [55:0]  feed_sum;
+    logic [3:0]   feed_index;
+    logic [3:0]   nibble_re;
+    logic [3:0]   nibble_im;
+
+    assign feed_index = feed_row - column - 4'd1;
+    assign feed_sum   = column_sum[(feed_index < 4'd15) ? feed_index : 4'd0];
+
     always_ff @(posedge clk) begin
         operand_a <= first;
-        factor_1  <= b_re;
-        factor_2  <= a_re;
         factor_3  <= a_im;
-        sum_a     <= 25'(a_re) + 25'(a_im);
-        sum_b     <= 25'(b_re) + 25'(b_im);
         diff_b    <= 25'(b_re) - 25'(b_im);
+        nibble_re <= feed_sum[3:0];
+        nibble_im <= feed_sum[31:28];
+        if (feed_valid) begin
+            factor_1 <= feed_sum[27:4];
+            factor_2 <= feed_sum[55:32];
+            sum_a    <= {1'b0, root};
+            sum_b    <= {1'b0, root};
+        end else begin
+            factor_1 <= b_re;
+            factor_2 <= a_re;
+            sum_a    <= 25'(a_re) + 25'(a_im);
+            sum_b    <= 25'(b_re) + 25'(b_im);
+        end
     end
 
     // each product is split on its 25-bit operand into a low half (unsigned)
@@ -393,6 +408,8 @@ module chol_unit
     logic signed [36:0] product_2_high;
     logic signed [36:0] product_3_low;
     logic signed [36:0] product_3_high;
+    logic [27:0]        nibble_re_root;
+    logic [27:0]        nibble_im_root;
     logic [47:0]        init_value [1:2];
 
     always_ff @(posedge clk) begin
@@ -402,6 +419,8 @@ module chol_unit
         product_2_high <= factor_2 * $signed(sum_b[24:12]);
         product_3_low  <= factor_3 * $signed({1'b0, diff_b[11:0]});
         product_3_high <= factor_3 * $signed(diff_b[24:12]);
+        nibble_re_root <= nibble_re * root;
+        nibble_im_root <= nibble_im * root;
         init_value[1]  <= operand_a;
     end
 
@@ -443,8 +462,6 @@ module chol_unit
     assign sum_pivot = mac_pivot[4];
 
     // column sums wait here for the pivot's reciprocal square root
-    logic [55:0] column_sum [15];
-
     always_ff @(posedge clk) begin
         if (sum_done && !sum_pivot) begin
             column_sum[sum_count] <= {acc_im, acc_re};
@@ -488,67 +505,38 @@ module chol_unit
     end
 
     // L(i,j) = s(i,j) r(j), saturated
-    // One multiplier takes the real part of a sum in one cycle and the
-    // imaginary part in the next.
-    logic [55:0]        feed_sum;
-    logic signed [27:0] feed_value;
-    logic signed [12:0] root_low;
-    logic signed [12:0] root_high;
-    logic signed [40:0] scale_low;
-    logic signed [40:0] scale_high;
-    logic               scale_valid;
-    logic               scale_part;
-    logic [3:0]         scale_row;
+    function automatic logic [23:0] clip(input logic signed [52:0] value);
+        logic signed [37:0] shifted;
+        shifted = 38'(value >>> 15);
+        if (shifted > 38'sd8388607) return 24'h7FFFFF;
+        if (shifted < -38'sd8388608) return 24'h800000;
+        return shifted[23:0];
+    endfunction
 
-    logic [3:0] feed_index;
+    logic signed [52:0] scaled_re;
+    logic signed [52:0] scaled_im;
+    logic               scale_valid [1:2];
+    logic [3:0]         scale_row   [1:2];
 
-    assign feed_index = feed_row - column - 4'd1;
-    assign feed_sum   = column_sum[(feed_index < 4'd15) ? feed_index : 4'd0];
-    assign feed_value = feed_part ? feed_sum[55:28] : feed_sum[27:0];
-    assign root_low   = {1'b0, root[11:0]};
-    assign root_high  = {1'b0, root[23:12]};
+    assign scaled_re = (53'(product_1) <<< 4) + 53'(nibble_re_root);
+    assign scaled_im = (53'(product_2) <<< 4) + 53'(nibble_im_root);
 
     always_ff @(posedge clk) begin
-        scale_low  <= feed_value * root_low;
-        scale_high <= feed_value * root_high;
-        scale_part <= feed_part;
-        scale_row  <= feed_row;
-    end
-
-    logic signed [52:0] scaled;
-    logic signed [37:0] shifted;
-    logic [23:0]        clipped;
-
-    assign scaled  = (53'(scale_high) <<< 12) + 53'(scale_low);
-    assign shifted = 38'(scaled >>> 15);
-
-    always_comb begin
-        if (shifted > 38'sd8388607) begin
-            clipped = 24'h7FFFFF;
-        end else if (shifted < -38'sd8388608) begin
-            clipped = 24'h800000;
-        end else begin
-            clipped = shifted[23:0];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (scale_valid && !scale_part) begin
-            result[23:0] <= clipped;
-        end
-        if (scale_valid && scale_part) begin
-            result[47:24] <= clipped;
-            result_row    <= scale_row;
-        end
+        scale_row[1] <= feed_row;
+        scale_row[2] <= scale_row[1];
+        result_row   <= scale_row[2];
+        result       <= {clip(scaled_im), clip(scaled_re)};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scale_valid  <= 1'b0;
-            result_valid <= 1'b0;
+            scale_valid[1] <= 1'b0;
+            scale_valid[2] <= 1'b0;
+            result_valid   <= 1'b0;
         end else begin
-            scale_valid  <= feed_valid;
-            result_valid <= scale_valid && scale_part;
+            scale_valid[1] <= feed_valid;
+            scale_valid[2] <= scale_valid[1];
+            result_valid   <= scale_valid[2];
         end
     end
 
