@@ -103,14 +103,16 @@ module rsqrt_unit (
     // two Newton-Raphson steps
     // Each product is split on its second operand into two halves registered
     // apart, and summed in the next cycle, to keep a 24-bit product within one
-    // period at the slow corner.
+    // period at the slow corner. The square is taken from the halves of Y,
+    // where the cross product appears once, doubled.
     wire [22:0] estimate [0:2];
 
     assign estimate[0] = seed_q;
 
     for (genvar step = 0; step < 2; step++) begin : newton
-        logic [34:0] square_low;
-        logic [33:0] square_high;
+        logic [23:0] square_low;
+        logic [22:0] square_cross;
+        logic [21:0] square_high;
         logic [45:0] square_sum;
         logic [22:0] square;
         logic [35:0] scaled_low;
@@ -123,13 +125,14 @@ module rsqrt_unit (
         logic [22:0] next;
         logic [22:0] held [1:4];
 
-        assign square_sum  = {square_high, 12'd0} + 46'(square_low);
+        assign square_sum  = {square_high, 24'd0} + {10'd0, square_cross, 13'd0} + 46'(square_low);
         assign scaled_sum  = {scaled_high, 12'd0} + 47'(scaled_low);
         assign product_sum = {product_high, 12'd0} + 47'(product_low);
 
         always_ff @(posedge clk) begin
-            square_low   <= estimate[step] * estimate[step][11:0];
-            square_high  <= estimate[step] * estimate[step][22:12];
+            square_low   <= estimate[step][11:0] * estimate[step][11:0];
+            square_cross <= estimate[step][22:12] * estimate[step][11:0];
+            square_high  <= estimate[step][22:12] * estimate[step][22:12];
             held[1]      <= estimate[step];
             square       <= square_sum[44:22];
             held[2]      <= held[1];
