@@ -133,26 +133,36 @@ module solve_lane
     end
   end
 
-  // steering staging register
+  // steering staging register, one clock gate per word
   logic [31:0] stage [SIZE];
   logic        capture;
+  logic [WORDS-1:0] capture_word;
 
   always_comb begin
-    capture = 1'b0;
     for (int w = 0; w < WORDS; w++) begin
-      if (sb_slot_out == 8'(STEER_SLOT[w] + LANE)) begin
-        capture = sb_run_out;
-      end
+      capture_word[w] = sb_run_out & (sb_slot_out == 8'(STEER_SLOT[w] + LANE));
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      if (sb_run_out && sb_slot_out == 8'(STEER_SLOT[w] + LANE)) begin
-        stage[2 * w]     <= sb_stv_out[31:0];
-        stage[2 * w + 1] <= sb_stv_out[63:32];
-      end
+  assign capture = |capture_word;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_stage
+    logic        word_clk;
+    logic [63:0] word;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (capture_word[w]),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= sb_stv_out;
     end
+
+    assign stage[2 * w]     = word[31:0];
+    assign stage[2 * w + 1] = word[63:32];
   end
 
   // register file read
@@ -200,13 +210,18 @@ module solve_lane
   end
 
   // operand stage
+  // The complex product takes three real products: re = P1 - P2 and
+  // im = P3 - P1 - P2 with P3 = (a_re + a_im)(b_re + b_im). Every sum is
+  // exact, so the result is the same as from four products.
   logic               v1;
   logic               v2;
   logic               v3;
   logic signed [27:0] a1_re;
   logic signed [27:0] a1_im;
+  logic signed [28:0] a1_sum;
   logic signed [24:0] b1_re;
   logic signed [24:0] b1_im;
+  logic signed [25:0] b1_sum;
   logic signed [27:0] c1_re;
   logic signed [27:0] c1_im;
   logic               rsq1;
@@ -216,40 +231,25 @@ module solve_lane
   logic               tail1;
 
   always_ff @(posedge gated_clk) begin
-    a1_re <= x_re;
-    a1_im <= x_im;
-    b1_re <= f_re;
-    b1_im <= f_im;
-    c1_re <= c_re;
-    c1_im <= c_im;
-    rsq1  <= op_rsq;
-    bank1 <= op_bank;
-    row1  <= op_row;
-    head1 <= op_rsq & (op_col == 4'd0);
-    tail1 <= op_rsq & (op_col == 4'(SIZE - 1));
+    a1_re  <= x_re;
+    a1_im  <= x_im;
+    a1_sum <= 29'(x_re) + 29'(x_im);
+    b1_re  <= f_re;
+    b1_im  <= f_im;
+    b1_sum <= 26'(f_re) + 26'(f_im);
+    c1_re  <= c_re;
+    c1_im  <= c_im;
+    rsq1   <= op_rsq;
+    bank1  <= op_bank;
+    row1   <= op_row;
+    head1  <= op_rsq & (op_col == 4'd0);
+    tail1  <= op_rsq & (op_col == 4'(SIZE - 1));
   end
 
-  // partial products
-  // Each 28-bit operand is split into a signed high and an unsigned low half
-  // to keep the product stage short at the slow corner.
-  logic signed [14:0] a1_re_lo;
-  logic signed [13:0] a1_re_hi;
-  logic signed [14:0] a1_im_lo;
-  logic signed [13:0] a1_im_hi;
-
-  assign a1_re_lo = {1'b0, a1_re[13:0]};
-  assign a1_re_hi = a1_re[27:14];
-  assign a1_im_lo = {1'b0, a1_im[13:0]};
-  assign a1_im_hi = a1_im[27:14];
-
-  logic signed [39:0] rr_lo;
-  logic signed [38:0] rr_hi;
-  logic signed [39:0] ii_lo;
-  logic signed [38:0] ii_hi;
-  logic signed [39:0] ir_lo;
-  logic signed [38:0] ir_hi;
-  logic signed [39:0] ri_lo;
-  logic signed [38:0] ri_hi;
+  // products
+  logic signed [52:0] prod_rr;
+  logic signed [52:0] prod_ii;
+  logic signed [54:0] prod_sum;
   logic signed [27:0] c2_re;
   logic signed [27:0] c2_im;
   logic               rsq2;
@@ -259,49 +259,49 @@ module solve_lane
   logic               tail2;
 
   always_ff @(posedge gated_clk) begin
-    rr_lo <= a1_re_lo * b1_re;
-    rr_hi <= a1_re_hi * b1_re;
-    ii_lo <= a1_im_lo * b1_im;
-    ii_hi <= a1_im_hi * b1_im;
-    ir_lo <= a1_im_lo * b1_re;
-    ir_hi <= a1_im_hi * b1_re;
-    ri_lo <= a1_re_lo * b1_im;
-    ri_hi <= a1_re_hi * b1_im;
-    c2_re <= c1_re;
-    c2_im <= c1_im;
-    rsq2  <= rsq1;
-    bank2 <= bank1;
-    row2  <= row1;
-    head2 <= head1;
-    tail2 <= tail1;
+    prod_rr  <= a1_re * b1_re;
+    prod_ii  <= a1_im * b1_im;
+    prod_sum <= a1_sum * b1_sum;
+    c2_re    <= c1_re;
+    c2_im    <= c1_im;
+    rsq2     <= rsq1;
+    bank2    <= bank1;
+    row2     <= row1;
+    head2    <= head1;
+    tail2    <= tail1;
   end
 
-  // complex sum and shift
-  logic signed [53:0] sum_re;
-  logic signed [53:0] sum_im;
-  logic signed [38:0] p3_re;
-  logic signed [38:0] p3_im;
-  logic signed [27:0] c3_re;
-  logic signed [27:0] c3_im;
+  // complex sum, subtract and shift
+  // A mac computes b - ((P1 - P2) >> 22) as ((b << 22) + 2^22 - 1 - P1 + P2) >> 22,
+  // which is equal and lets one adder tree take the subtraction. Negated
+  // products are inverted here and their ones are added as constants.
+  logic [57:0]        negate;
+  logic signed [57:0] base_re;
+  logic signed [57:0] base_im;
+  logic signed [57:0] sum_re;
+  logic signed [57:0] sum_im;
+  logic signed [39:0] t3_re;
+  logic signed [39:0] t3_im;
   logic               rsq3;
   logic               bank3;
   logic [3:0]         row3;
   logic               head3;
   logic               tail3;
 
-  assign sum_re = (54'(rr_hi) <<< 14) + 54'(rr_lo) - (54'(ii_hi) <<< 14) - 54'(ii_lo);
-  assign sum_im = (54'(ir_hi) <<< 14) + 54'(ir_lo) + (54'(ri_hi) <<< 14) + 54'(ri_lo);
+  assign negate  = {58{~rsq2}};
+  assign base_re = rsq2 ? 58'sd1 : {8'(c2_re >>> 27), c2_re, 22'h3F_FFFF} + 58'sd1;
+  assign base_im = rsq2 ? 58'sd2 : {8'(c2_im >>> 27), c2_im, 22'h3F_FFFF} + 58'sd1;
+  assign sum_re  = base_re + (58'(prod_rr) ^ negate) + (58'(prod_ii) ^ ~negate);
+  assign sum_im  = base_im + (58'(prod_sum) ^ negate) + (58'(prod_rr) ^ ~negate) + (58'(prod_ii) ^ ~negate);
 
   always_ff @(posedge gated_clk) begin
     if (rsq2) begin
-      p3_re <= 39'(sum_re >>> 15);
-      p3_im <= 39'(sum_im >>> 15);
+      t3_re <= 40'(sum_re >>> 15);
+      t3_im <= 40'(sum_im >>> 15);
     end else begin
-      p3_re <= 39'(sum_re >>> 22);
-      p3_im <= 39'(sum_im >>> 22);
+      t3_re <= 40'(sum_re >>> 22);
+      t3_im <= 40'(sum_im >>> 22);
     end
-    c3_re <= c2_re;
-    c3_im <= c2_im;
     rsq3  <= rsq2;
     bank3 <= bank2;
     row3  <= row2;
@@ -309,7 +309,7 @@ module solve_lane
     tail3 <= tail2;
   end
 
-  // subtract, saturate and write back
+  // saturate and write back
   function automatic logic signed [27:0] saturate(input logic signed [39:0] value);
     if (value > STATE_MAX) begin
       return 28'sh7FF_FFFF;
@@ -320,28 +320,32 @@ module solve_lane
     return value[27:0];
   endfunction
 
-  logic signed [39:0] t_re;
-  logic signed [39:0] t_im;
   logic signed [27:0] w_re;
   logic signed [27:0] w_im;
 
-  always_comb begin
-    if (rsq3) begin
-      t_re = 40'(p3_re);
-      t_im = 40'(p3_im);
-    end else begin
-      t_re = 40'(c3_re) - 40'(p3_re);
-      t_im = 40'(c3_im) - 40'(p3_im);
-    end
-  end
+  assign w_re = saturate(t3_re);
+  assign w_im = saturate(t3_im);
 
-  assign w_re = saturate(t_re);
-  assign w_im = saturate(t_im);
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar e = 0; e < SIZE; e++) begin : g_entry
+      logic               entry_clk;
+      logic signed [27:0] entry_re;
+      logic signed [27:0] entry_im;
 
-  always_ff @(posedge gated_clk) begin
-    if (v3) begin
-      file_re[bank3][row3] <= w_re;
-      file_im[bank3][row3] <= w_im;
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (v3 && bank3 == 1'(b) && row3 == 4'(e)),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_re <= w_re;
+        entry_im <= w_im;
+      end
+
+      assign file_re[b][e] = entry_re;
+      assign file_im[b][e] = entry_im;
     end
   end
 
@@ -363,44 +367,27 @@ module solve_lane
     ntail1 <= tail3;
   end
 
-  logic signed [14:0] y1_re_lo;
-  logic signed [13:0] y1_re_hi;
-  logic signed [14:0] y1_im_lo;
-  logic signed [13:0] y1_im_hi;
-
-  assign y1_re_lo = {1'b0, y1_re[13:0]};
-  assign y1_re_hi = y1_re[27:14];
-  assign y1_im_lo = {1'b0, y1_im[13:0]};
-  assign y1_im_hi = y1_im[27:14];
-
-  logic signed [42:0] sq_re_lo;
-  logic signed [41:0] sq_re_hi;
-  logic signed [42:0] sq_im_lo;
-  logic signed [41:0] sq_im_hi;
-  logic               nbank2;
-  logic               nhead2;
-  logic               ntail2;
+  logic [54:0] sq_re;
+  logic [54:0] sq_im;
+  logic        nbank2;
+  logic        nhead2;
+  logic        ntail2;
 
   always_ff @(posedge gated_clk) begin
-    sq_re_lo <= y1_re_lo * y1_re;
-    sq_re_hi <= y1_re_hi * y1_re;
-    sq_im_lo <= y1_im_lo * y1_im;
-    sq_im_hi <= y1_im_hi * y1_im;
-    nbank2   <= nbank1;
-    nhead2   <= nhead1;
-    ntail2   <= ntail1;
+    sq_re  <= 55'(56'(y1_re) * 56'(y1_re));
+    sq_im  <= 55'(56'(y1_im) * 56'(y1_im));
+    nbank2 <= nbank1;
+    nhead2 <= nhead1;
+    ntail2 <= ntail1;
   end
 
-  logic signed [56:0] square;
-  logic [46:0]        term3;
-  logic               nbank3;
-  logic               nhead3;
-  logic               ntail3;
-
-  assign square = (57'(sq_re_hi) <<< 14) + 57'(sq_re_lo) + (57'(sq_im_hi) <<< 14) + 57'(sq_im_lo);
+  logic [46:0] term3;
+  logic        nbank3;
+  logic        nhead3;
+  logic        ntail3;
 
   always_ff @(posedge gated_clk) begin
-    term3  <= 47'(square >>> 10);
+    term3  <= 47'((56'(sq_re) + 56'(sq_im)) >> 10);
     nbank3 <= nbank2;
     nhead3 <= nhead2;
     ntail3 <= ntail2;
