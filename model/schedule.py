@@ -102,6 +102,42 @@ def backward(ops, successors, depth, lat, last, tie):
     return times
 
 
+def entry_accesses(e):
+    """Ops that read and that write register-file entry e (b(e), then y(e))."""
+    reads = [("mac", i, e) for i in range(e + 1, SIZE)]
+    reads += [("mac", e, j) for j in range(1, e)]
+    if e > 0:
+        reads.append(("rsq", e, e))
+    writes = [("mac", e, j) for j in range(e)] + [("rsq", e, e)]
+    first = ("rsq", 0, 0) if e == 0 else ("mac", e, 0)
+    return reads, writes, first
+
+
+def shared_conflicts(times, lat, e, offset):
+    """Accesses of entry e that meet those of the generation `offset` later."""
+    reads, writes, first = entry_accesses(e)
+    # the later generation's first write lands at the end of cycle
+    # offset + t(first) + lat - 1
+    landing = offset + times[first] + lat - 1
+    errors = []
+    for op in reads:
+        if times[op] > landing:
+            errors.append(f"{op} reads entry {e} after the write of the generation {offset} later")
+    for op in writes:
+        if times[op] >= offset + times[first]:
+            errors.append(f"{op} writes entry {e} after the generation {offset} later")
+    return errors
+
+
+def register_map(times, lat):
+    """Entries that two generations in flight hold at once get a second register."""
+    twice = [e for e in range(SIZE) if shared_conflicts(times, lat, e, SLOTS)]
+    second = list(range(SIZE))
+    for n, e in enumerate(twice):
+        second[e] = SIZE + n
+    return second
+
+
 def steering_slots(times):
     slots = []
     earliest = 0
@@ -116,7 +152,7 @@ def steering_slots(times):
     return slots
 
 
-def check(times, steer, lat):
+def check(times, steer, second, lat):
     errors = []
 
     by_slot = {}
@@ -157,6 +193,13 @@ def check(times, steer, lat):
             if abs(steer[a] - steer[b]) < STEER_SPACING:
                 errors.append(f"steering slots {a} and {b} are closer than {STEER_SPACING}")
 
+    for e in range(SIZE):
+        errors += shared_conflicts(times, lat, e, 2 * SLOTS)
+        if second[e] == e:
+            errors += shared_conflicts(times, lat, e, SLOTS)
+    if sorted(set(second)) != sorted(second):
+        errors.append(f"register map {second} gives two entries one register")
+
     if errors:
         raise ScheduleError("\n".join(errors))
 
@@ -178,7 +221,7 @@ def array(name, width, values, per_line=16):
     return f"  localparam {kind} {name} [{len(values)}] = '{{\n{body}\n  }};\n"
 
 
-def package(times, steer, lat):
+def package(times, steer, second, lat):
     rows = table(times)
     span = max(times.values()) + 1
     rsq = [1 if op[0] == "rsq" else 0 for op, _ in rows]
@@ -196,7 +239,8 @@ def package(times, steer, lat):
     text += "package capon_sched_pkg;\n\n"
     text += f"  localparam int SLOTS = {SLOTS};\n"
     text += f"  localparam int LAT = {lat};\n"
-    text += f"  localparam int SPAN = {span};\n\n"
+    text += f"  localparam int SPAN = {span};\n"
+    text += f"  localparam int REGS = {max(second) + 1};\n\n"
     text += array("SLOT_RSQ", 1, rsq) + "\n"
     text += array("SLOT_I", 4, row_i) + "\n"
     text += array("SLOT_J", 4, col_j) + "\n"
@@ -208,7 +252,8 @@ def package(times, steer, lat):
         lines.append("    '{" + ", ".join(f"8'd{v}" for v in fac_l[i]) + "}")
     text += "  localparam logic [7:0] FAC_SLOT_L [16][16] = '{\n" + ",\n".join(lines) + "\n  };\n\n"
     text += array("FAC_SLOT_R", 8, fac_r) + "\n"
-    text += array("STEER_SLOT", 8, steer)
+    text += array("STEER_SLOT", 8, steer) + "\n"
+    text += array("ENTRY_SECOND", 5, second)
     text += "\nendpackage\n"
     return text
 
@@ -228,16 +273,19 @@ def main(argv=None):
     try:
         times = build(args.lat)
         steer = steering_slots(times)
-        check(times, steer, check_lat)
+        second = register_map(times, args.lat)
+        check(times, steer, second, check_lat)
     except ScheduleError as error:
         print(f"schedule check failed:\n{error}", file=sys.stderr)
         return 1
 
     span = max(times.values()) + 1
     late = sum(1 for t in times.values() if t >= SLOTS)
-    print(f"LAT {args.lat}, span {span}, late ops {late}, steering slots {steer}")
+    twice = [e for e in range(SIZE) if second[e] != e]
+    print(f"LAT {args.lat}, span {span}, late ops {late}, steering slots {steer}, "
+          f"entries held twice {twice}")
     if not args.no_write:
-        args.output.write_text(package(times, steer, args.lat))
+        args.output.write_text(package(times, steer, second, args.lat))
         print(f"wrote {args.output}")
     return 0
 

@@ -4,6 +4,7 @@ package capon_sched_pkg;
   localparam int SLOTS = 136;
   localparam int LAT = 4;
   localparam int SPAN = 160;
+  localparam int REGS = 19;
 
   localparam logic SLOT_RSQ [136] = '{
     1'd1, 1'd0, 1'd0, 1'd0, 1'd0, 1'd0, 1'd0, 1'd1, 1'd0, 1'd0, 1'd0, 1'd0, 1'd0, 1'd0, 1'd0, 1'd1,
@@ -90,6 +91,10 @@ package capon_sched_pkg;
 
   localparam logic [7:0] STEER_SLOT [8] = '{
     8'd22, 8'd30, 8'd38, 8'd46, 8'd54, 8'd62, 8'd70, 8'd78
+  };
+
+  localparam logic [4:0] ENTRY_SECOND [16] = '{
+    5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd16, 5'd17, 5'd18
   };
 
 endpackage

@@ -166,8 +166,15 @@ module solve_lane
   end
 
   // register file read
-  logic signed [27:0] file_re [2][SIZE];
-  logic signed [27:0] file_im [2][SIZE];
+  // Entries that both generations in flight hold at once have a second
+  // register for bank 1; all others are shared by the two banks.
+  logic signed [27:0] file_re [REGS];
+  logic signed [27:0] file_im [REGS];
+  logic [4:0]         reg_col;
+  logic [4:0]         reg_row;
+
+  assign reg_col = op_bank ? ENTRY_SECOND[op_col] : 5'(op_col);
+  assign reg_row = op_bank ? ENTRY_SECOND[op_row] : 5'(op_row);
 
   logic [31:0]        staged;
   logic signed [27:0] staged_re;
@@ -188,16 +195,16 @@ module solve_lane
       x_re = staged_re;
       x_im = staged_im;
     end else begin
-      x_re = file_re[op_bank][op_col];
-      x_im = file_im[op_bank][op_col];
+      x_re = file_re[reg_col];
+      x_im = file_im[reg_col];
     end
 
     if (op_first) begin
       c_re = staged_re;
       c_im = staged_im;
     end else begin
-      c_re = file_re[op_bank][op_row];
-      c_im = file_im[op_bank][op_row];
+      c_re = file_re[reg_row];
+      c_im = file_im[reg_row];
     end
 
     if (op_rsq) begin
@@ -226,7 +233,7 @@ module solve_lane
   logic signed [27:0] c1_im;
   logic               rsq1;
   logic               bank1;
-  logic [3:0]         row1;
+  logic [4:0]         reg1;
   logic               head1;
   logic               tail1;
 
@@ -241,7 +248,7 @@ module solve_lane
     c1_im  <= c_im;
     rsq1   <= op_rsq;
     bank1  <= op_bank;
-    row1   <= op_row;
+    reg1   <= reg_row;
     head1  <= op_rsq & (op_col == 4'd0);
     tail1  <= op_rsq & (op_col == 4'(SIZE - 1));
   end
@@ -254,7 +261,7 @@ module solve_lane
   logic signed [27:0] c2_im;
   logic               rsq2;
   logic               bank2;
-  logic [3:0]         row2;
+  logic [4:0]         reg2;
   logic               head2;
   logic               tail2;
 
@@ -266,7 +273,7 @@ module solve_lane
     c2_im    <= c1_im;
     rsq2     <= rsq1;
     bank2    <= bank1;
-    row2     <= row1;
+    reg2     <= reg1;
     head2    <= head1;
     tail2    <= tail1;
   end
@@ -284,7 +291,7 @@ module solve_lane
   logic signed [39:0] t3_im;
   logic               rsq3;
   logic               bank3;
-  logic [3:0]         row3;
+  logic [4:0]         reg3;
   logic               head3;
   logic               tail3;
 
@@ -304,7 +311,7 @@ module solve_lane
     end
     rsq3  <= rsq2;
     bank3 <= bank2;
-    row3  <= row2;
+    reg3  <= reg2;
     head3 <= head2;
     tail3 <= tail2;
   end
@@ -326,27 +333,25 @@ module solve_lane
   assign w_re = saturate(t3_re);
   assign w_im = saturate(t3_im);
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    for (genvar e = 0; e < SIZE; e++) begin : g_entry
-      logic               entry_clk;
-      logic signed [27:0] entry_re;
-      logic signed [27:0] entry_im;
+  for (genvar r = 0; r < REGS; r++) begin : g_entry
+    logic               entry_clk;
+    logic signed [27:0] entry_re;
+    logic signed [27:0] entry_im;
 
-      clock_gate u_gate (
-        .clk        (clk),
-        .enable     (v3 && bank3 == 1'(b) && row3 == 4'(e)),
-        .test_enable(scan_en),
-        .gated_clk  (entry_clk)
-      );
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (v3 && reg3 == 5'(r)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
 
-      always_ff @(posedge entry_clk) begin
-        entry_re <= w_re;
-        entry_im <= w_im;
-      end
-
-      assign file_re[b][e] = entry_re;
-      assign file_im[b][e] = entry_im;
+    always_ff @(posedge entry_clk) begin
+      entry_re <= w_re;
+      entry_im <= w_im;
     end
+
+    assign file_re[r] = entry_re;
+    assign file_im[r] = entry_im;
   end
 
   // squared norm

@@ -100,9 +100,10 @@ def main():
 
     times = schedule.build(schedule.DEFAULT_LAT)
     steer = schedule.steering_slots(times)
-    schedule.check(times, steer, schedule.DEFAULT_LAT)
+    second = schedule.register_map(times, schedule.DEFAULT_LAT)
+    schedule.check(times, steer, second, schedule.DEFAULT_LAT)
     package = (ROOT / "rtl" / "capon_sched_pkg.sv").read_text()
-    if package != schedule.package(times, steer, schedule.DEFAULT_LAT):
+    if package != schedule.package(times, steer, second, schedule.DEFAULT_LAT):
         sys.exit("rtl/capon_sched_pkg.sv is not the generator's current output")
 
     # a full gate, a rank-deficient one with a small load, and an all-zero one
