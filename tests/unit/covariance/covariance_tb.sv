@@ -3,7 +3,8 @@
 module covariance_tb;
 
     localparam int MAX_STIM   = 16384;
-    localparam int MAX_FRAMES = 2;
+    localparam int MAX_FRAMES = 3;
+    localparam int RESET_CYCLES = 3;
     localparam int ENTRIES    = 128;
     localparam int ITEMS      = 136;
     localparam int LOAD_WORDS = ITEMS + 1;
@@ -162,6 +163,7 @@ module covariance_tb;
     int          beat_cursor;
     int          gap_left;
     int          total_beats;
+    int          beat_limit;
     logic        beat_taken;
     logic        beat_completes;
 
@@ -184,7 +186,7 @@ module covariance_tb;
         end
         beat_cursor <= next_cursor;
         gap_left    <= next_gap;
-        snap_valid  <= (next_cursor < total_beats) && (next_gap == 0);
+        snap_valid  <= (next_cursor < beat_limit) && (next_gap == 0);
         snap_data   <= next_record[47:0];
         snap_sop    <= next_record[48];
     end
@@ -370,10 +372,19 @@ module covariance_tb;
     int load_cycles_max;
     int load_cycles_min;
 
-    task automatic load_all(input int f);
-        for (int g = 0; g < 16; g++) begin
-            int start_cycle;
+    // An abort word of 1 + gate * 256 + item stops the loads with a core reset
+    // right after that item of that gate is taken.
+    task automatic load_all(input int f, output logic aborted);
+        int abort_word;
+        abort_word = int'(cfg[8 + f*8 + 7]);
+        aborted    = 1'b0;
+        for (int g = 0; g < 16 && !aborted; g++) begin
             int waited;
+            int want;
+            want = ITEMS;
+            if (abort_word != 0 && (abort_word - 1) / 256 == g) begin
+                want = (abort_word - 1) % 256 + 1;
+            end
             load_gate     <= g;
             load_item     <= 0;
             load_base     <= (f*16 + g) * LOAD_WORDS;
@@ -384,13 +395,22 @@ module covariance_tb;
             @(posedge clk);
             ld_start <= 1'b0;
             waited = 1;
-            while (load_item < ITEMS && waited < 5000) begin
-                @(posedge clk);
+            // poll between edges, so that a reset lands before the next word
+            while (load_item < want && waited < 5000) begin
+                @(negedge clk);
                 waited++;
             end
-            if (load_item != ITEMS) begin
+            expected_words += want;
+            if (load_item != want) begin
                 fail_load++;
-                $display("FAIL load: frame %0d gate %0d gave %0d of %0d words", f, g, load_item, ITEMS);
+                $display("FAIL load: frame %0d gate %0d gave %0d of %0d words", f, g, load_item, want);
+            end
+            if (want != ITEMS) begin
+                aborted     = 1'b1;
+                rst_n       = 1'b0;
+                load_active = 1'b0;
+                $display("frame %0d: core reset after word %0d of gate %0d", f, want - 1, g);
+                break;
             end
             if (waited > load_cycles_max) begin
                 load_cycles_max = waited;
@@ -403,9 +423,13 @@ module covariance_tb;
         end
     endtask
 
+    int expected_words;
+
     initial begin
-        int waited;
-        int limit;
+        int   waited;
+        int   limit;
+        logic in_reset;
+        logic aborted;
         fail_ready = 0;
         fail_issue = 0;
         fail_sum = 0;
@@ -417,6 +441,8 @@ module covariance_tb;
         checked_beats = 0;
         checked_sums = 0;
         checked_words = 0;
+        expected_words = 0;
+        in_reset = 1'b0;
         load_cycles_max = 0;
         load_cycles_min = 1 << 30;
 
@@ -440,6 +466,7 @@ module covariance_tb;
         ready_pct   = int'(cfg[3]);
         ready_state = cfg[4] | 32'd1;
         total_beats = stim_count * stim_rounds;
+        beat_limit  = total_beats;
         beat_cursor = 0;
         gap_left    = int'(stim[0][63:56]);
         snap_valid  = 1'b0;
@@ -479,10 +506,40 @@ module covariance_tb;
             win_start   <= cfg[8 + f*8][7:0];
             pulses      <= cfg[8 + f*8 + 1][7:0];
             load_f      <= cfg[8 + f*8 + 2][15:0];
-            @(posedge clk);
-            acc_start <= 1'b1;
-            @(posedge clk);
-            acc_start <= 1'b0;
+            if (cfg[8 + f*8 + 6] != 0) begin
+                consumed <= 1 << 30;
+            end
+            // Resets change between clock edges, and the frame after a reset
+            // starts in the first cycle after it.
+            if (in_reset) begin
+                cycles(RESET_CYCLES);
+                @(negedge clk);
+                rst_n    = 1'b1;
+                in_reset = 1'b0;
+            end else begin
+                @(negedge clk);
+            end
+            acc_start = 1'b1;
+            if (cfg[8 + f*8 + 6] != 0) begin
+                beat_limit = beat_cursor + int'(cfg[8 + f*8 + 6]);
+            end
+            @(negedge clk);
+            acc_start = 1'b0;
+
+            if (cfg[8 + f*8 + 6] != 0) begin
+                waited = 0;
+                while (accepted < int'(cfg[8 + f*8 + 6]) && waited < 100000) begin
+                    @(posedge clk);
+                    waited++;
+                end
+                cycles(20);
+                $display("frame %0d: core reset after %0d beats, %0d entries issued", f, accepted, entries_issued);
+                @(negedge clk);
+                rst_n      = 1'b0;
+                beat_limit = total_beats;
+                in_reset   = 1'b1;
+                continue;
+            end
 
             limit  = 40 * int'(cfg[8 + f*8 + 3]) + 2000;
             waited = 0;
@@ -514,7 +571,8 @@ module covariance_tb;
             read_back(f);
             bench_rd <= 1'b0;
             cycles(2);
-            load_all(f);
+            load_all(f, aborted);
+            in_reset = aborted;
         end
 
         $display("checked %0d beats, %0d sums, %0d loaded words", checked_beats, checked_sums, checked_words);
@@ -529,7 +587,7 @@ module covariance_tb;
         $display("check written: %0d failed", fail_written);
         $display("check done: %0d failed", fail_done);
         if (fail_ready + fail_issue + fail_sum + fail_load + fail_meta + fail_stream_err + fail_written + fail_done == 0
-            && checked_words == frames * 16 * ITEMS) begin
+            && checked_words == expected_words && expected_words > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");

@@ -34,21 +34,22 @@ def pulse(rng, count, amplitude):
     return [random_snapshot(rng, amplitude(g)) for g in range(count)]
 
 
-def dispositions(beats, config):
+def dispositions(beats, config, limit=None):
     """Walk one frame over the beats with the rules of the frame sequence and
-    mark each consumed beat that completes a kept gate snapshot."""
+    mark each consumed beat that completes a kept gate snapshot. A limit
+    stops the walk after that many beats, where a reset cuts the frame."""
     win_start = config['win_start']
     pulses = config['pulses']
     complete = []
     errors = 0
     index = 0
-    while not beats[index][1]:
+    while not beats[index][1] and index != limit:
         complete.append(0)
         index += 1
     pulse_count = 0
     position = 0
     window_done = False
-    while True:
+    while index != limit:
         data, sop = beats[index]
         index += 1
         if sop:
@@ -73,6 +74,14 @@ def dispositions(beats, config):
 
 
 def frame_results(beats, config):
+    if config.get('abort_beats'):
+        complete, consumed, errors = dispositions(beats, config, config['abort_beats'])
+        assert consumed == config['abort_beats']
+        empty = cm.FrameResult(complete=False, consumed=consumed)
+        empty.gates = [dict(written=False, entries=[(0, 0)] * arith.ENTRIES)] * GATES
+        loads = [arith.normalize_gate(empty.gates[0]['entries'], config['load'], False)] * GATES
+        return dict(result=empty, complete=complete, consumed=consumed,
+                    errors=errors, written=0, loads=loads)
     result = cm.accumulate_frame(beats, config)
     assert result.complete, 'the stream ends inside the accumulate phase'
     complete, consumed, errors = dispositions(beats, config)
@@ -166,6 +175,23 @@ def case_missing_gate(rng):
     return [config], beats, 1, dict(gap_max=4, ready_pct=30)
 
 
+def case_resets(rng):
+    # A core reset in the middle of a gate load, then one in the middle of an
+    # accumulate phase, each followed at once by a new frame. The last frame
+    # writes gates 0 to 9 only, while the memories still hold the first
+    # frame's sums of gates 10 to 15.
+    first = dict(win_start=0, pulses=2, load=5000, abort_load=(4, 40))
+    second = dict(win_start=1, pulses=3, load=9, abort_beats=100)
+    third = dict(win_start=0, pulses=2, load=60000)
+    amplitude = lambda g: 1500
+    beats = []
+    beats += cm.beat_stream([pulse(rng, 16, amplitude), pulse(rng, 16, amplitude)])
+    beats += cm.beat_stream([pulse(rng, 17, amplitude)])
+    beats += cm.beat_stream([pulse(rng, 10, amplitude), pulse(rng, 10, amplitude)])
+    beats += cm.pulse_beats(pulse(rng, 2, amplitude))
+    return [first, second, third], beats, 1, dict(gap_max=1, ready_pct=85)
+
+
 CASES = {
     'random': case_random,
     'full_scale': case_full_scale,
@@ -174,6 +200,7 @@ CASES = {
     'misaligned': case_misaligned,
     'past_window': case_past_window,
     'missing_gate': case_missing_gate,
+    'resets': case_resets,
 }
 
 
@@ -210,8 +237,11 @@ def build(name, seed):
 
     cfg = [len(frames), len(beats), repeat, options['ready_pct'], seed & 0xFFFFFFFF, 0, 0, 0]
     for frame, config in zip(frames, configs):
+        abort_load = config.get('abort_load')
         cfg += [config['win_start'], config['pulses'], config['load'],
-                frame['consumed'], frame['errors'], frame['written'], 0, 0]
+                frame['consumed'], frame['errors'], frame['written'],
+                config.get('abort_beats', 0),
+                1 + abort_load[0] * 256 + abort_load[1] if abort_load else 0]
 
     sums = []
     loads = []

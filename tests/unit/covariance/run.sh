@@ -21,7 +21,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 passed=0
 failed=0
 
-for name in random full_scale extremes short_pulses misaligned past_window missing_gate; do
+for name in random full_scale extremes short_pulses misaligned past_window missing_gate resets; do
     log=$build/$name.log
     timeout 300 "$build/sim/covariance_tb" +case=$name +dir="$cases" > "$log" 2>&1
     if [ "$(grep -c '^BENCH PASS' "$log")" = 1 ] && ! grep -q '^FAIL\|BENCH FAIL' "$log"; then
