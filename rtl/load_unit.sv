@@ -317,7 +317,7 @@ module load_unit (
 
     assign norm_re     = normalize(raw_re, exponent);
     assign norm_im     = normalize(raw_im, exponent);
-    assign norm_diag   = normalize(raw_word ? raw_im : raw_re, exponent) + {1'b0, ld_floor};
+    assign norm_diag   = (raw_word ? norm_im : norm_re) + {1'b0, ld_floor};
     assign raw_diag    = (raw_item < 8'd16);
     assign out_free    = !ld_valid || ld_ready;
     assign rewind      = raw_valid && !raw_scan && (raw_item == out_count) && !out_free;
