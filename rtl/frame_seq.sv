@@ -121,6 +121,7 @@ module frame_seq
   assign done_now = st_process & ~run_l & pend_gate[4] & (pushed == 13'(PIXELS * GATES))
                   & (fifo_free == 6'(FIFO_DEPTH));
   assign frame_go = (~st_busy & ctrl_start) | (done_now & cfg_cont);
+  assign ev_frame = ev_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,15 +129,13 @@ module frame_seq
       st_process <= 1'b0;
       acc_start  <= 1'b0;
       ev_done    <= 1'b0;
-      ev_frame   <= 1'b0;
       win_start  <= 8'd0;
       pulses     <= 8'd1;
-      load_f     <= 16'd1;
+      load_f     <= 16'h0100;
       gate_flags <= 16'd0;
     end else begin
       acc_start <= frame_go;
       ev_done   <= done_now;
-      ev_frame  <= done_now;
 
       if (frame_go) begin
         win_start <= cfg_win_start;
