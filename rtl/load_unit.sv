@@ -140,7 +140,7 @@ module load_unit (
                         issue_count <= 8'd0;
                     end
                 end
-                STATE_STREAM: begin
+                default: begin
                     if (rewind) begin
                         issue_count <= rewind_item;
                     end else if (issue) begin
@@ -149,9 +149,6 @@ module load_unit (
                     if (pop && ld_last) begin
                         state <= STATE_IDLE;
                     end
-                end
-                default: begin
-                    state <= STATE_IDLE;
                 end
             endcase
         end
