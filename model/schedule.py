@@ -11,6 +11,7 @@ SPAN_LIMIT = 2 * SLOTS
 STEER_WORDS = 8
 STEER_SPACING = 8
 DEFAULT_LAT = 4
+RSQ_SPACING = 2
 
 
 class ScheduleError(Exception):
@@ -78,17 +79,24 @@ def build(lat):
 
 
 def backward(ops, successors, depth, lat, last, tie):
-    times = {}
+    # the source rsq(0) opens the generation in slot 0
+    source = ops[0]
+    times = {source: 0}
     used = [False] * SLOTS
-    remaining = list(ops)
+    rsq_slot = [False] * SLOTS
+    used[0] = True
+    rsq_slot[0] = True
+    remaining = list(ops[1:])
     for t in range(last, -1, -1):
         if not remaining:
             break
         if used[t % SLOTS]:
             continue
+        near_rsq = any(rsq_slot[(t + d) % SLOTS] for d in range(1 - RSQ_SPACING, RSQ_SPACING))
         ready = [
             op for op in remaining
             if depth[op] <= t
+            and not (op[0] == "rsq" and near_rsq)
             and all(s in times and times[s] - lat >= t for s in successors[op])
         ]
         if not ready:
@@ -96,6 +104,8 @@ def backward(ops, successors, depth, lat, last, tie):
         op = max(ready, key=lambda o: (depth[o], tie(o)))
         times[op] = t
         used[t % SLOTS] = True
+        if op[0] == "rsq":
+            rsq_slot[t % SLOTS] = True
         remaining.remove(op)
     if remaining:
         return None
@@ -175,6 +185,12 @@ def check(times, steer, second, lat):
             gap = times[op] - times[pred]
             if gap < lat:
                 errors.append(f"{pred} -> {op}: {gap} cycles, LAT is {lat}")
+
+    rsq_slots = sorted(t % SLOTS for op, t in times.items() if op[0] == "rsq")
+    for n, slot in enumerate(rsq_slots):
+        gap = (rsq_slots[(n + 1) % len(rsq_slots)] - slot) % SLOTS
+        if gap < RSQ_SPACING:
+            errors.append(f"rsq ops in slots {slot} and {slot + gap} are closer than {RSQ_SPACING}")
 
     for op, t in times.items():
         if is_first(op) and t >= SLOTS:

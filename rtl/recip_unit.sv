@@ -12,23 +12,24 @@ module recip_unit (
   output logic [26:0] mantissa
 );
 
-  localparam int STEPS = 4;
+  localparam int STEPS  = 4;
+  localparam int DIGITS = 4;
 
   typedef enum logic [3:0] {
     IDLE,
     DETECT,
     SCALE,
-    MUL_T,
-    WAIT_T,
+    SEED,
+    MULTIPLY,
     SUB,
-    MUL_U,
-    WAIT_U,
     UPDATE,
     FINISH
   } state_t;
 
   state_t state;
   logic [1:0] step;
+  logic [1:0] digit;
+  logic       second;
 
   logic [43:0]        norm_q;
   logic signed [5:0]  shift_q;
@@ -45,9 +46,8 @@ module recip_unit (
   logic signed [7:0]  exp_value;
 
   logic [28:0] mul_a;
-  logic [28:0] mul_b;
-  logic [43:0] part_hi;
-  logic [42:0] part_lo;
+  logic [31:0] mul_b;
+  logic [7:0]  mul_digit;
   logic [57:0] product;
 
   function automatic logic [5:0] leading_one(input logic [43:0] value);
@@ -65,14 +65,19 @@ module recip_unit (
   assign scaled = norm_q << (6'd43 - lead_q);
   assign mx     = scaled[43:16];
 
-  // shared multiplier, two stages
-  assign mul_a = (state == MUL_U) ? z_q : {1'b0, mx_q};
-  assign mul_b = (state == MUL_U) ? u_q : z_q;
+  // shared multiplier, one 8-bit digit of b a cycle from the top
+  assign mul_a     = second ? z_q : {1'b0, mx_q};
+  assign mul_b     = second ? {3'd0, u_q} : {3'd0, z_q};
+  assign mul_digit = mul_b[8 * digit +: 8];
 
   always_ff @(posedge clk) begin
-    part_hi <= 44'(mul_a[28:14]) * 44'(mul_b);
-    part_lo <= 43'(mul_a[13:0]) * 43'(mul_b);
-    product <= (58'(part_hi) << 14) + 58'(part_lo);
+    if (state == MULTIPLY) begin
+      if (digit == 2'(DIGITS - 1)) begin
+        product <= 58'(mul_a) * 58'(mul_digit);
+      end else begin
+        product <= (product << 8) + 58'(mul_a) * 58'(mul_digit);
+      end
+    end
   end
 
   assign t_value = product[56:27];
@@ -93,6 +98,8 @@ module recip_unit (
     if (!rst_n) begin
       state    <= IDLE;
       step     <= 2'd0;
+      digit    <= 2'd0;
+      second   <= 1'b0;
       done     <= 1'b0;
       exponent <= 7'd0;
       mantissa <= 27'd0;
@@ -108,30 +115,33 @@ module recip_unit (
           state <= SCALE;
         end
         SCALE: begin
-          step  <= 2'd0;
-          state <= MUL_T;
+          state <= SEED;
         end
-        MUL_T: begin
-          state <= WAIT_T;
+        SEED: begin
+          step   <= 2'd0;
+          digit  <= 2'(DIGITS - 1);
+          second <= 1'b0;
+          state  <= MULTIPLY;
         end
-        WAIT_T: begin
-          state <= SUB;
+        MULTIPLY: begin
+          digit <= digit - 2'd1;
+          if (digit == 2'd0) begin
+            state <= second ? UPDATE : SUB;
+          end
         end
         SUB: begin
-          state <= MUL_U;
-        end
-        MUL_U: begin
-          state <= WAIT_U;
-        end
-        WAIT_U: begin
-          state <= UPDATE;
+          digit  <= 2'(DIGITS - 1);
+          second <= 1'b1;
+          state  <= MULTIPLY;
         end
         UPDATE: begin
-          step <= step + 2'd1;
+          step   <= step + 2'd1;
+          digit  <= 2'(DIGITS - 1);
+          second <= 1'b0;
           if (step == 2'(STEPS - 1)) begin
             state <= FINISH;
           end else begin
-            state <= MUL_T;
+            state <= MULTIPLY;
           end
         end
         FINISH: begin
@@ -165,7 +175,10 @@ module recip_unit (
     // Energy-Efficient Logarithmic Computing", section 2.2)
     if (state == SCALE) begin
       mx_q <= mx;
-      z_q  <= 29'h1800_0000 - 29'(mx);
+    end
+
+    if (state == SEED) begin
+      z_q <= 29'h1800_0000 - 29'(mx_q);
     end
 
     if (state == SUB) begin

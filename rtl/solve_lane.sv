@@ -355,47 +355,52 @@ module solve_lane
   end
 
   // squared norm
+  // One squarer takes the real part in the cycle after the rsq result and
+  // the imaginary part in the next, which the schedule allows because rsq
+  // slots are at least two apart.
   logic               n1;
   logic               n2;
   logic               n3;
-  logic signed [27:0] y1_re;
-  logic signed [27:0] y1_im;
-  logic               nbank1;
-  logic               nhead1;
-  logic               ntail1;
+  logic               n4;
+  logic signed [27:0] held_im;
+  logic signed [27:0] square_in;
+  logic [2:0]         flags1;
+  logic [2:0]         flags2;
+  logic [2:0]         flags3;
+  logic [2:0]         flags4;
 
   always_ff @(posedge gated_clk) begin
-    y1_re  <= w_re;
-    y1_im  <= w_im;
-    nbank1 <= bank3;
-    nhead1 <= head3;
-    ntail1 <= tail3;
+    if (n1) begin
+      square_in <= held_im;
+    end else begin
+      square_in <= w_re;
+    end
+    held_im <= w_im;
+    if (v3 && rsq3) begin
+      flags1 <= {bank3, head3, tail3};
+    end
+    flags2 <= flags1;
+    flags3 <= flags2;
+    flags4 <= flags3;
   end
 
-  logic [54:0] sq_re;
-  logic [54:0] sq_im;
-  logic        nbank2;
-  logic        nhead2;
-  logic        ntail2;
+  logic [54:0] square;
+  logic [54:0] square_re;
 
   always_ff @(posedge gated_clk) begin
-    sq_re  <= 55'(56'(y1_re) * 56'(y1_re));
-    sq_im  <= 55'(56'(y1_im) * 56'(y1_im));
-    nbank2 <= nbank1;
-    nhead2 <= nhead1;
-    ntail2 <= ntail1;
+    square    <= 55'(56'(square_in) * 56'(square_in));
+    square_re <= square;
   end
 
-  logic [46:0] term3;
-  logic        nbank3;
-  logic        nhead3;
-  logic        ntail3;
+  logic [46:0] term4;
+  logic        nbank;
+  logic        nhead;
+  logic        ntail;
+
+  assign {nbank, nhead, ntail} = flags4;
 
   always_ff @(posedge gated_clk) begin
-    term3  <= 47'((56'(sq_re) + 56'(sq_im)) >> 10);
-    nbank3 <= nbank2;
-    nhead3 <= nhead2;
-    ntail3 <= ntail2;
+    term4 <= 47'((56'(square_re) + 56'(square)) >> 10);
   end
 
   // A squared norm past 44 bits needs a factor that the factorization never
@@ -404,12 +409,12 @@ module solve_lane
   logic [47:0] norm_sum;
   logic [43:0] norm_next;
 
-  assign norm_sum  = nhead3 ? {1'b0, term3} : {4'd0, norm_acc[nbank3]} + {1'b0, term3};
+  assign norm_sum  = nhead ? {1'b0, term4} : {4'd0, norm_acc[nbank]} + {1'b0, term4};
   assign norm_next = (norm_sum > 48'(NORM_MAX)) ? NORM_MAX : norm_sum[43:0];
 
   always_ff @(posedge gated_clk) begin
-    if (n3) begin
-      norm_acc[nbank3] <= norm_next;
+    if (n4) begin
+      norm_acc[nbank] <= norm_next;
     end
   end
 
@@ -422,7 +427,7 @@ module solve_lane
   logic        zero_norm;
   logic [43:0] recip_norm;
 
-  assign recip_start = n3 & ntail3;
+  assign recip_start = n4 & ntail;
   assign zero_norm   = (norm_next == 44'd0);
   assign recip_norm  = zero_norm ? 44'd1 : norm_next;
 
@@ -431,7 +436,7 @@ module solve_lane
     .rst_n   (rst_n),
     .start   (recip_start),
     .norm    (recip_norm),
-    .shift   (gen_shift[nbank3]),
+    .shift   (gen_shift[nbank]),
     .busy    (recip_busy),
     .done    (recip_done),
     .exponent(recip_exponent),
@@ -445,9 +450,9 @@ module solve_lane
 
   always_ff @(posedge gated_clk) begin
     if (recip_start) begin
-      out_gate  <= gen_gate[nbank3];
-      out_pixel <= gen_pixel[nbank3];
-      out_gflag <= gen_gflag[nbank3];
+      out_gate  <= gen_gate[nbank];
+      out_pixel <= gen_pixel[nbank];
+      out_gflag <= gen_gflag[nbank];
       out_zero  <= zero_norm;
     end
   end
@@ -496,6 +501,7 @@ module solve_lane
       v3 <= 1'b0;
       n1 <= 1'b0;
       n2 <= 1'b0;
+      n4 <= 1'b0;
       n3 <= 1'b0;
     end else begin
       v1 <= op_valid;
@@ -504,10 +510,11 @@ module solve_lane
       n1 <= v3 & rsq3;
       n2 <= n1;
       n3 <= n2;
+      n4 <= n3;
     end
   end
 
-  assign gate_enable = op_valid | capture | v1 | v2 | v3 | n1 | n2 | n3
+  assign gate_enable = op_valid | capture | v1 | v2 | v3 | n1 | n2 | n3 | n4
                      | recip_busy | recip_done | pending;
 
   clock_gate u_gate (

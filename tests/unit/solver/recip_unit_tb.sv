@@ -3,7 +3,7 @@
 module recip_unit_tb;
 
   localparam int CASES = 540;
-  localparam int LIMIT = 40;
+  localparam int LIMIT = 80;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
