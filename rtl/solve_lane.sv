@@ -82,7 +82,7 @@ module solve_lane
   // generation descriptors, one per bank
   logic       lane_ok;
   logic       slot_zero;
-  logic [1:0] gen_valid;
+  logic [1:0] gen_lane_ok;
   logic [7:0] gen_pixel [2];
   logic [3:0] gen_gate  [2];
   logic [5:0] gen_shift [2];
@@ -93,7 +93,7 @@ module solve_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gen_valid <= 2'b00;
+      gen_lane_ok <= 2'b00;
       gen_gflag <= 2'b00;
       for (int b = 0; b < 2; b++) begin
         gen_pixel[b] <= 8'd0;
@@ -101,7 +101,7 @@ module solve_lane
         gen_shift[b] <= 6'd0;
       end
     end else if (slot_zero) begin
-      gen_valid[sb_par_out] <= sb_early_ok_out & lane_ok;
+      gen_lane_ok[sb_par_out] <= lane_ok;
       gen_gflag[sb_par_out] <= sb_gflag_out;
       gen_pixel[sb_par_out] <= sb_base_out + 8'(LANE);
       gen_gate[sb_par_out]  <= sb_gate_out;
@@ -127,7 +127,7 @@ module solve_lane
 
   always_comb begin
     if (op_late) begin
-      op_valid = sb_run_out & sb_late_ok_out & gen_valid[~sb_par_out];
+      op_valid = sb_run_out & sb_late_ok_out & gen_lane_ok[~sb_par_out];
     end else begin
       op_valid = sb_run_out & sb_early_ok_out & lane_ok;
     end
@@ -458,6 +458,8 @@ module solve_lane
   end
 
   // result chain
+  // The reciprocal's outputs and the descriptor copy hold the result until
+  // the next generation's reciprocal ends, long after it has left the lane.
   logic        pending;
   logic [47:0] pending_data;
 
@@ -471,11 +473,7 @@ module solve_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (recip_done) begin
-      pending_data <= {out_gate, out_pixel, out_gflag, out_zero, recip_exponent, recip_mantissa};
-    end
-  end
+  assign pending_data = {out_gate, out_pixel, out_gflag, out_zero, recip_exponent, recip_mantissa};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

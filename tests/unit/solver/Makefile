@@ -8,10 +8,11 @@ LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
             $(ROOT)/rtl/recip_unit.sv $(ROOT)/rtl/solve_lane.sv
 
 CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
+REFUSE = grep -q "BENCH FAIL" $(1) && ! grep -qx "BENCH PASS" $(1)
 
-.PHONY: all vectors recip lane6 lane7 lane8 pix_out
+.PHONY: all vectors recip lane6 lane7 lane8 pix_out bad
 
-all: recip lane6 lane7 lane8 pix_out
+all: recip lane6 lane7 lane8 pix_out bad
 
 vectors:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
@@ -44,3 +45,12 @@ lane6 lane7 lane8: lane%: $(BUILD)/lane%/Vsolve_lane_tb
 pix_out: $(BUILD)/pix_out/Vpix_out_tb
 	cd $(ROOT) && $< > $(BUILD)/pix_out.log 2>&1; tail -4 $(BUILD)/pix_out.log
 	$(call CHECK,$(BUILD)/pix_out.log)
+
+# every bench must fail once on a corrupted expectation
+bad: $(BUILD)/recip/Vrecip_unit_tb $(BUILD)/lane6/Vsolve_lane_tb $(BUILD)/pix_out/Vpix_out_tb
+	cd $(ROOT) && $(BUILD)/recip/Vrecip_unit_tb +corrupt > $(BUILD)/recip_bad.log 2>&1; tail -3 $(BUILD)/recip_bad.log
+	$(call REFUSE,$(BUILD)/recip_bad.log)
+	cd $(ROOT) && $(BUILD)/lane6/Vsolve_lane_tb +seed=1 +corrupt > $(BUILD)/lane_bad.log 2>&1; tail -3 $(BUILD)/lane_bad.log
+	$(call REFUSE,$(BUILD)/lane_bad.log)
+	cd $(ROOT) && $(BUILD)/pix_out/Vpix_out_tb +corrupt > $(BUILD)/pix_out_bad.log 2>&1; tail -3 $(BUILD)/pix_out_bad.log
+	$(call REFUSE,$(BUILD)/pix_out_bad.log)

@@ -39,6 +39,7 @@ module pix_out_tb;
   int push_d = 0;
   int mode = 0;
   bit in_reset = 1'b1;
+  bit corrupt = 1'b0;
 
   task automatic fail(input string what);
     if (errors < 20) begin
@@ -75,7 +76,7 @@ module pix_out_tb;
       end
       push_d = 0;
       if (res_valid_in) begin
-        queue.push_back(res_data_in);
+        queue.push_back((corrupt && pushed == 500) ? ~res_data_in : res_data_in);
         pushed++;
         push_d = 1;
       end
@@ -107,6 +108,8 @@ module pix_out_tb;
   end
 
   initial begin
+    corrupt = $test$plusargs("corrupt");
+
     // resets change on the falling edge so that every check sees one state
     #1;
     rst_n = 1'b0;

@@ -43,6 +43,9 @@ module recip_unit_tb;
   initial begin
     int cycles;
     $readmemh("tests/cases/solver/recip.hex", cases);
+    if ($test$plusargs("corrupt")) begin
+      cases[CASES / 2][0] = ~cases[CASES / 2][0];
+    end
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);

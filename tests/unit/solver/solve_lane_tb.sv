@@ -130,7 +130,6 @@ module solve_lane_tb;
       cur_gen = next_gen;
       next_gen++;
       started++;
-      start_cycle[cur_gen] = cycle + 1;
     end else if (next_gen < GENS && !fresh) begin
       skipped++;
     end
@@ -181,6 +180,9 @@ module solve_lane_tb;
     $readmemh("tests/cases/solver/factor.hex", factor);
     $readmemh("tests/cases/solver/steer.hex", steer);
     $readmemh("tests/cases/solver/pixels.hex", expect_word);
+    if ($test$plusargs("corrupt")) begin
+      expect_word[300][0] = ~expect_word[300][0];
+    end
     n = 0;
     for (int g = 0; g < GATES; g++) begin
       for (int b = 0; b < PIXELS; b += LANES) begin
@@ -240,8 +242,15 @@ module solve_lane_tb;
   int last_latency = 0;
   longint last_cycle = 0;
 
+  // slot 0 of each started generation as lane 0 sees it
+  int seen = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (run[0] && slot[0] == 8'd0 && early[0] && seen < GENS) begin
+      start_cycle[seen] <= cycle;
+      seen <= seen + 1;
+    end
   end
 
   always @(posedge clk) begin
