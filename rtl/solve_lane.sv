@@ -361,13 +361,11 @@ module solve_lane
   logic               n1;
   logic               n2;
   logic               n3;
-  logic               n4;
   logic signed [27:0] held_im;
   logic signed [27:0] square_in;
   logic [2:0]         flags1;
   logic [2:0]         flags2;
   logic [2:0]         flags3;
-  logic [2:0]         flags4;
 
   always_ff @(posedge gated_clk) begin
     if (n1) begin
@@ -381,39 +379,47 @@ module solve_lane
     end
     flags2 <= flags1;
     flags3 <= flags2;
-    flags4 <= flags3;
   end
 
   logic [54:0] square;
-  logic [54:0] square_re;
 
   always_ff @(posedge gated_clk) begin
-    square    <= 55'(56'(square_in) * 56'(square_in));
-    square_re <= square;
+    square <= 55'(56'(square_in) * 56'(square_in));
   end
 
-  logic [46:0] term4;
+  // Each result adds (re^2 + im^2) >> 10. The real square is added first,
+  // shifted, and the carry out of the two dropped low parts is added with the
+  // imaginary square, which gives the same sum.
   logic        nbank;
   logic        nhead;
   logic        ntail;
+  logic [9:0]  low_re;
+  logic [10:0] low_sum;
+  logic        low_carry;
 
-  assign {nbank, nhead, ntail} = flags4;
+  assign {nbank, nhead, ntail} = n3 ? flags3 : flags2;
+  assign low_sum   = {1'b0, low_re} + {1'b0, square[9:0]};
+  assign low_carry = n3 & low_sum[10];
 
   always_ff @(posedge gated_clk) begin
-    term4 <= 47'((56'(square_re) + 56'(square)) >> 10);
+    if (n2) begin
+      low_re <= square[9:0];
+    end
   end
 
   // A squared norm past 44 bits needs a factor that the factorization never
   // writes, so the sum is clipped there instead of widening the reciprocal.
   logic [43:0] norm_acc [2];
-  logic [47:0] norm_sum;
+  logic [43:0] norm_base;
+  logic [46:0] norm_sum;
   logic [43:0] norm_next;
 
-  assign norm_sum  = nhead ? {1'b0, term4} : {4'd0, norm_acc[nbank]} + {1'b0, term4};
-  assign norm_next = (norm_sum > 48'(NORM_MAX)) ? NORM_MAX : norm_sum[43:0];
+  assign norm_base = (n2 && nhead) ? 44'd0 : norm_acc[nbank];
+  assign norm_sum  = {3'd0, norm_base} + {2'd0, square[54:10]} + {46'd0, low_carry};
+  assign norm_next = (norm_sum > 47'(NORM_MAX)) ? NORM_MAX : norm_sum[43:0];
 
   always_ff @(posedge gated_clk) begin
-    if (n4) begin
+    if (n2 || n3) begin
       norm_acc[nbank] <= norm_next;
     end
   end
@@ -427,7 +433,7 @@ module solve_lane
   logic        zero_norm;
   logic [43:0] recip_norm;
 
-  assign recip_start = n4 & ntail;
+  assign recip_start = n3 & ntail;
   assign zero_norm   = (norm_next == 44'd0);
   assign recip_norm  = zero_norm ? 44'd1 : norm_next;
 
@@ -499,7 +505,6 @@ module solve_lane
       v3 <= 1'b0;
       n1 <= 1'b0;
       n2 <= 1'b0;
-      n4 <= 1'b0;
       n3 <= 1'b0;
     end else begin
       v1 <= op_valid;
@@ -508,11 +513,10 @@ module solve_lane
       n1 <= v3 & rsq3;
       n2 <= n1;
       n3 <= n2;
-      n4 <= n3;
     end
   end
 
-  assign gate_enable = op_valid | capture | v1 | v2 | v3 | n1 | n2 | n3 | n4
+  assign gate_enable = op_valid | capture | v1 | v2 | v3 | n1 | n2 | n3
                      | recip_busy | recip_done | pending;
 
   clock_gate u_gate (
