@@ -22,14 +22,15 @@ module pix_out (
 
   logic        push;
   logic        pop;
+  logic [4:0]  read_after;
   logic [4:0]  read_next;
   logic [5:0]  count_next;
 
   // The sequencer starts a generation only when every result in flight has
-  // room, so a push is never refused. One that would overflow is dropped.
+  // room, so no result meets a full FIFO. One that did would be dropped.
   assign pop        = pix_valid & pix_ready;
-  assign push       = res_valid_in & ((count != 6'(DEPTH)) | pop);
-  assign read_next  = pop ? read_ptr + 5'd1 : read_ptr;
+  assign push       = res_valid_in & (count != 6'(DEPTH));
+  assign read_next  = pop ? read_after : read_ptr;
   assign count_next = count + {5'd0, push} - {5'd0, pop};
 
   always_ff @(posedge clk) begin
@@ -58,12 +59,21 @@ module pix_out (
     end
   end
 
-  // the output register holds a copy of the head entry
+  // output register, a copy of the head entry
+  // Both next heads are formed before pix_ready arrives, which then only
+  // selects between them.
+  logic [47:0] head_pop;
+  logic [47:0] head_hold;
+
+  assign read_after = read_ptr + 5'd1;
+  assign head_pop   = (write_ptr == read_after) ? res_data_in : store[read_after];
+  assign head_hold  = (count == 6'd0) ? res_data_in : pix_data;
+
   always_ff @(posedge clk) begin
-    if (push && write_ptr == read_next) begin
-      pix_data <= res_data_in;
+    if (pop) begin
+      pix_data <= head_pop;
     end else begin
-      pix_data <= store[read_next];
+      pix_data <= head_hold;
     end
   end
 
