@@ -36,7 +36,6 @@ module recip_unit (
   logic [5:0]         lead_q;
   logic [27:0]        mx_q;
   logic [28:0]        z_q;
-  logic [28:0]        u_q;
 
   logic [43:0]        scaled;
   logic [27:0]        mx;
@@ -47,7 +46,6 @@ module recip_unit (
 
   logic [28:0] mul_a;
   logic [31:0] mul_b;
-  logic [7:0]  mul_digit;
   logic [57:0] product;
 
   function automatic logic [5:0] leading_one(input logic [43:0] value);
@@ -66,16 +64,12 @@ module recip_unit (
   assign mx     = scaled[43:16];
 
   // shared multiplier, one 8-bit digit of b a cycle from the top
-  assign mul_a     = second ? z_q : {1'b0, mx_q};
-  assign mul_b     = second ? {3'd0, u_q} : {3'd0, z_q};
-  assign mul_digit = mul_b[8 * digit +: 8];
-
   always_ff @(posedge clk) begin
     if (state == MULTIPLY) begin
       if (digit == 2'(DIGITS - 1)) begin
-        product <= 58'(mul_a) * 58'(mul_digit);
+        product <= 58'(mul_a) * 58'(mul_b[31:24]);
       end else begin
-        product <= (product << 8) + 58'(mul_a) * 58'(mul_digit);
+        product <= (product << 8) + 58'(mul_a) * 58'(mul_b[31:24]);
       end
     end
   end
@@ -178,15 +172,24 @@ module recip_unit (
     end
 
     if (state == SEED) begin
-      z_q <= 29'h1800_0000 - 29'(mx_q);
+      z_q   <= 29'h1800_0000 - 29'(mx_q);
+      mul_a <= {1'b0, mx_q};
+      mul_b <= {3'd0, 29'h1800_0000 - 29'(mx_q)};
+    end
+
+    if (state == MULTIPLY) begin
+      mul_b <= mul_b << 8;
     end
 
     if (state == SUB) begin
-      u_q <= u_value[28:0];
+      mul_a <= z_q;
+      mul_b <= {3'd0, u_value[28:0]};
     end
 
     if (state == UPDATE) begin
-      z_q <= product[56:28];
+      z_q   <= product[56:28];
+      mul_a <= {1'b0, mx_q};
+      mul_b <= {3'd0, product[56:28]};
     end
   end
 
