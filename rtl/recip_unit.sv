@@ -41,7 +41,6 @@ module recip_unit (
   logic [27:0]        mx;
   logic [29:0]        t_value;
   logic [29:0]        u_value;
-  logic [28:0]        z_clamped;
   logic signed [7:0]  exp_value;
 
   logic [28:0] mul_a;
@@ -78,13 +77,8 @@ module recip_unit (
   assign u_value = 30'h2000_0000 - t_value;
 
   // result
-  always_comb begin
-    z_clamped = z_q;
-    if (z_q < 29'h0800_0000) begin
-      z_clamped = 29'h0800_0000;
-    end
-  end
-
+  // Z ends in (2^27, 2^28] for every normalized input, so it needs no clamp
+  // from below and bit 28 alone marks the exact power of two.
   assign exp_value = 8'(shift_q) - 8'(lead_q) + (z_q[28] ? 8'sd106 : 8'sd105);
 
   // sequence
@@ -141,7 +135,7 @@ module recip_unit (
         FINISH: begin
           done     <= 1'b1;
           exponent <= exp_value[6:0];
-          mantissa <= z_q[28] ? 27'd0 : z_clamped[26:0];
+          mantissa <= z_q[28] ? 27'd0 : z_q[26:0];
           state    <= IDLE;
         end
         default: begin

@@ -10,12 +10,17 @@ LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
 CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
 REFUSE = grep -q "BENCH FAIL" $(1) && ! grep -qx "BENCH PASS" $(1)
 
-.PHONY: all vectors recip lane6 lane7 lane8 pix_out bad
+.PHONY: all vectors bounds recip lane6 lane7 lane8 pix_out bad
 
-all: recip lane6 lane7 lane8 pix_out bad
+all: bounds recip lane6 lane7 lane8 pix_out bad
 
 vectors:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
+
+# the reciprocal's 29-bit Z and U hold every case, and 28 bits must not
+bounds:
+	python3 recip_bounds.py
+	! python3 recip_bounds.py --bits 28
 
 $(BUILD)/recip/Vrecip_unit_tb: recip_unit_tb.sv $(ROOT)/rtl/recip_unit.sv
 	mkdir -p $(BUILD)
