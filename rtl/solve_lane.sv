@@ -44,7 +44,6 @@ module solve_lane
 
   localparam logic signed [39:0] STATE_MAX = 40'sd134217727;
   localparam logic signed [39:0] STATE_MIN = -40'sd134217728;
-  localparam logic [43:0]        NORM_MAX  = 44'hFFF_FFFF_FFFF;
 
   logic gated_clk;
   logic gate_enable;
@@ -407,16 +406,14 @@ module solve_lane
     end
   end
 
-  // A squared norm past 44 bits needs a factor that the factorization never
-  // writes, so the sum is clipped there instead of widening the reciprocal.
+  // A valid factor keeps the squared norm below 2^42, so the 44-bit sum
+  // needs no clip.
   logic [43:0] norm_acc [2];
   logic [43:0] norm_base;
-  logic [46:0] norm_sum;
   logic [43:0] norm_next;
 
   assign norm_base = (n2 && nhead) ? 44'd0 : norm_acc[nbank];
-  assign norm_sum  = {3'd0, norm_base} + {2'd0, square[54:10]} + {46'd0, low_carry};
-  assign norm_next = (norm_sum > 47'(NORM_MAX)) ? NORM_MAX : norm_sum[43:0];
+  assign norm_next = norm_base + square[53:10] + {43'd0, low_carry};
 
   always_ff @(posedge gated_clk) begin
     if (n2 || n3) begin
