@@ -39,6 +39,7 @@ module recip_unit (
 
   logic [43:0]        scaled;
   logic [27:0]        mx;
+  logic [28:0]        seed;
   logic [29:0]        t_value;
   logic [29:0]        u_value;
   logic signed [7:0]  exp_value;
@@ -61,6 +62,11 @@ module recip_unit (
   // normalize to [2^27, 2^28)
   assign scaled = norm_q << (6'd43 - lead_q);
   assign mx     = scaled[43:16];
+
+  // mitchell seed: 2^-f is taken as 1 - f/2 over the fraction f of the
+  // normalized value ("Fast and Low-Power Leading-One Detectors for
+  // Energy-Efficient Logarithmic Computing", section 2.2)
+  assign seed = 29'h1800_0000 - 29'(mx_q);
 
   // shared multiplier, one 8-bit digit of b a cycle from the top
   always_ff @(posedge clk) begin
@@ -158,17 +164,14 @@ module recip_unit (
       lead_q <= leading_one(norm_q);
     end
 
-    // mitchell seed: 2^-f is taken as 1 - f/2 over the fraction f of the
-    // normalized value ("Fast and Low-Power Leading-One Detectors for
-    // Energy-Efficient Logarithmic Computing", section 2.2)
     if (state == SCALE) begin
       mx_q <= mx;
     end
 
     if (state == SEED) begin
-      z_q   <= 29'h1800_0000 - 29'(mx_q);
+      z_q   <= seed;
       mul_a <= {1'b0, mx_q};
-      mul_b <= {3'd0, 29'h1800_0000 - 29'(mx_q)};
+      mul_b <= {3'd0, seed};
     end
 
     if (state == MULTIPLY) begin
