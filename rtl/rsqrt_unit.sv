@@ -9,8 +9,8 @@ module rsqrt_unit (
     output logic        out_clamp
 );
 
-    localparam int          STAGES = 15;
-    localparam logic [24:0] THREE  = 25'd3 << 22;
+    localparam logic [3:0]  LAST  = 4'd15;
+    localparam logic [24:0] THREE = 25'd3 << 22;
 
     // Leading one of a 24-bit word from six 4-bit slices, as in the exact
     // detector of "Fast and Low-Power Leading-One Detectors for Energy-Efficient
@@ -34,32 +34,43 @@ module rsqrt_unit (
         return position;
     endfunction
 
-    logic [STAGES:1] valid;
-    logic            clamp_q [1:14];
-    logic [3:0]      half_q  [2:14];
-    logic [23:0]     x_q     [2:10];
+    // sequence count
+    // One result takes 15 cycles and the unit takes no new sum before then.
+    // Count 1 forms the seed, and each of the six products is multiplied in an
+    // even count and summed in the odd count after it.
+    logic [3:0] count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid <= '0;
-        end else begin
-            valid <= {valid[STAGES-1:1], in_valid};
+            count <= 4'd0;
+        end else if (in_valid) begin
+            count <= 4'd1;
+        end else if (count == LAST) begin
+            count <= 4'd0;
+        end else if (count != 4'd0) begin
+            count <= count + 4'd1;
+        end
+    end
+
+    assign out_valid = (count == LAST);
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!in_valid || count == 4'd0 || count == LAST)
+                else $error("rsqrt_unit: sum accepted while busy");
         end
     end
 
     // clamp to the floor, leading one
+    // X holds the pivot until the seed count shifts it into place.
     logic        clamp;
     logic [22:0] pivot;
-    logic [22:0] pivot_q;
-    logic [4:0]  lead_q;
+    logic [23:0] x_value;
+    logic [4:0]  lead;
+    logic        clamp_held;
 
     assign clamp = $signed(in_sum) < $signed({5'd0, in_floor});
     assign pivot = clamp ? in_floor : in_sum[22:0];
-
-    always_ff @(posedge clk) begin
-        pivot_q <= pivot;
-        lead_q  <= lead_one({1'b0, pivot});
-    end
 
     // Mitchell seed
     // The fraction drops the leading one of X >> k, and the seed takes the
@@ -71,94 +82,74 @@ module rsqrt_unit (
     logic [21:0] fraction;
     logic [21:0] half_log;
     logic [22:0] seed;
-    logic [22:0] seed_q;
 
-    assign half     = lead_q[4:1];
-    assign odd      = lead_q[0];
-    assign x_scaled = 24'(pivot_q) << (5'd22 - {half, 1'b0});
+    assign half     = lead[4:1];
+    assign odd      = lead[0];
+    assign x_scaled = x_value << (5'd22 - {half, 1'b0});
     assign x_halved = 23'(x_scaled >> odd);
     assign fraction = x_halved[21:0];
     assign half_log = 22'({odd, fraction} >> 1);
     assign seed     = 23'(1 << 22) - 23'(half_log >> 1);
 
+    // shared multiplier
+    // The second operand is split into halves registered apart and summed in
+    // the next count, to keep a 24-bit product within one period at the slow
+    // corner.
+    logic [23:0] operand_p;
+    logic [23:0] operand_q;
+    logic [35:0] product_low;
+    logic [35:0] product_high;
+    logic [47:0] product;
+    logic [22:0] estimate;
+
+    assign product = {product_high, 12'd0} + 48'(product_low);
+
     always_ff @(posedge clk) begin
-        seed_q <= seed;
+        product_low  <= operand_p * operand_q[11:0];
+        product_high <= operand_p * operand_q[23:12];
     end
 
-    // values carried along the pipeline
+    // two Newton-Raphson steps: Y2 = Y Y, then X Y2, then Y (3 - X Y2)
     always_ff @(posedge clk) begin
-        clamp_q[1] <= clamp;
-        clamp_q[2] <= clamp_q[1];
-        half_q[2]  <= half;
-        x_q[2]     <= x_scaled;
-        for (int stage = 3; stage <= 10; stage++) begin
-            x_q[stage] <= x_q[stage-1];
-        end
-        for (int stage = 3; stage <= 14; stage++) begin
-            half_q[stage]  <= half_q[stage-1];
-            clamp_q[stage] <= clamp_q[stage-1];
-        end
-    end
-
-    // two Newton-Raphson steps
-    // Each product is split on its second operand into two halves registered
-    // apart, and summed in the next cycle, to keep a 24-bit product within one
-    // period at the slow corner. The square is taken from the halves of Y,
-    // where the cross product appears once, doubled.
-    wire [22:0] estimate [0:2];
-
-    assign estimate[0] = seed_q;
-
-    for (genvar step = 0; step < 2; step++) begin : newton
-        logic [23:0] square_low;
-        logic [22:0] square_cross;
-        logic [21:0] square_high;
-        logic [45:0] square_sum;
-        logic [22:0] square;
-        logic [35:0] scaled_low;
-        logic [34:0] scaled_high;
-        logic [46:0] scaled_sum;
-        logic [23:0] correction;
-        logic [34:0] product_low;
-        logic [34:0] product_high;
-        logic [46:0] product_sum;
-        logic [22:0] next;
-        logic [22:0] held [1:4];
-
-        assign square_sum  = {square_high, 24'd0} + {10'd0, square_cross, 13'd0} + 46'(square_low);
-        assign scaled_sum  = {scaled_high, 12'd0} + 47'(scaled_low);
-        assign product_sum = {product_high, 12'd0} + 47'(product_low);
-
-        always_ff @(posedge clk) begin
-            square_low   <= estimate[step][11:0] * estimate[step][11:0];
-            square_cross <= estimate[step][22:12] * estimate[step][11:0];
-            square_high  <= estimate[step][22:12] * estimate[step][22:12];
-            held[1]      <= estimate[step];
-            square       <= square_sum[44:22];
-            held[2]      <= held[1];
-            scaled_low   <= x_q[4 + 6*step] * square[11:0];
-            scaled_high  <= x_q[4 + 6*step] * square[22:12];
-            held[3]      <= held[2];
-            correction   <= 24'(THREE - 25'(scaled_sum >> 22));
-            held[4]      <= held[3];
-            product_low  <= held[4] * correction[11:0];
-            product_high <= held[4] * correction[23:12];
-            next         <= product_sum[45:23];
+        if (in_valid) begin
+            x_value    <= {1'b0, pivot};
+            lead       <= lead_one({1'b0, pivot});
+            clamp_held <= clamp;
         end
 
-        assign estimate[step + 1] = next;
+        case (count)
+            4'd1: begin
+                x_value   <= x_scaled;
+                estimate  <= seed;
+                operand_p <= {1'b0, seed};
+                operand_q <= {1'b0, seed};
+            end
+            4'd3, 4'd9: begin
+                operand_p <= x_value;
+                operand_q <= {1'b0, product[44:22]};
+            end
+            4'd5, 4'd11: begin
+                operand_p <= {1'b0, estimate};
+                operand_q <= 24'(THREE - 25'(product[47:22]));
+            end
+            4'd7, 4'd13: begin
+                estimate  <= product[45:23];
+                operand_p <= {1'b0, product[45:23]};
+                operand_q <= {1'b0, product[45:23]};
+            end
+            default: begin
+            end
+        endcase
     end
 
     // final shift
     // The result is held until the next one, so the caller can scale a whole
     // column with it.
     always_ff @(posedge clk) begin
-        if (valid[STAGES-1]) begin
-            out_rsqrt <= 24'({estimate[2], 4'd0} >> half_q[14]);
-            out_clamp <= clamp_q[14];
+        if (count == 4'd14) begin
+            out_rsqrt <= 24'({estimate, 4'd0} >> half);
+            out_clamp <= clamp_held;
         end
     end
-
-    assign out_valid = valid[STAGES];
 
 endmodule

@@ -80,6 +80,8 @@ module chol_tb;
     int          early_last = 0;
     int          skip_free = 0;
     int          reset_cycles = 4;
+    int          collide = -1;
+    int          seed = 1;
 
     always @(posedge clk) cycle <= cycle + 1;
 
@@ -257,7 +259,9 @@ module chol_tb;
         end
     end
 
-    // read a finished bank back through the lane port while the other is factored
+    // Read a finished bank back through the lane port while the other is
+    // loaded and factored. With +collide=N the N-th read of gate 0 goes to the
+    // bank of gate 1 instead, which the unit must report.
     task automatic read_bank(input int bank);
         do @(negedge clk); while (!fac_ready[bank]);
         @(posedge clk);
@@ -267,7 +271,7 @@ module chol_tb;
                 @(posedge clk);
             end
             fac_rd_en   <= 1'b1;
-            fac_rd_bank <= 1'(bank);
+            fac_rd_bank <= 1'(bank) ^ 1'(bank_gate[bank] == 0 && addr == collide);
             fac_rd_addr <= 8'(addr);
             @(posedge clk);
         end
@@ -326,6 +330,8 @@ module chol_tb;
         if (!$value$plusargs("early_last=%d", early_last)) early_last = 0;
         if (!$value$plusargs("skip_free=%d", skip_free)) skip_free = 0;
         if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
+        if (!$value$plusargs("collide=%d", collide)) collide = -1;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
         for (int n = 0; n < RECORD * MAX_GATES; n++) begin
             vectors[n] = '1;
         end
@@ -350,8 +356,10 @@ module chol_tb;
             start_cycle[gate] = -1;
         end
 
+        // each process draws its gaps from its own seed
         fork
             begin
+                void'($urandom(2 * seed));
                 if (reset_after >= 0) begin
                     load_gate(0);
                     while (!reset_done) @(posedge clk);
@@ -364,6 +372,7 @@ module chol_tb;
                 if (reset_after >= 0) reset_midway();
             end
             begin
+                void'($urandom(2 * seed + 1));
                 for (int gate = 0; gate < gates; gate++) begin
                     read_bank(gate % 2);
                 end

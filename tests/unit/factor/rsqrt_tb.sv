@@ -41,6 +41,8 @@ module rsqrt_tb;
     int          received = 0;
     int          limit = LIMIT;
     int          bad_vector = -1;
+    int          overlap = -1;
+    int          seed;
 
     always @(posedge clk) cycle <= cycle + 1;
 
@@ -88,6 +90,8 @@ module rsqrt_tb;
     initial begin
         if (!$value$plusargs("limit=%d", limit)) limit = LIMIT;
         if (!$value$plusargs("bad_vector=%d", bad_vector)) bad_vector = -1;
+        if (!$value$plusargs("overlap=%d", overlap)) overlap = -1;
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         for (int n = 0; n < MAX_VECTORS; n++) begin
             vectors[n] = '1;
         end
@@ -101,8 +105,15 @@ module rsqrt_tb;
         rst_n <= 1'b1;
         repeat (2) @(posedge clk);
 
-        // back to back for the first half, then with random gaps
+        // one sum every 15 cycles for the first half, then with random gaps;
+        // a sum sent one cycle early must trip the unit's busy check
         for (int n = 0; n < count; n++) begin
+            if (n > 0) begin
+                repeat ((n == overlap) ? 0 : 14) begin
+                    in_valid <= 1'b0;
+                    @(posedge clk);
+                end
+            end
             if (n > count / 2) begin
                 while ($urandom_range(3) == 0) begin
                     in_valid <= 1'b0;
@@ -138,7 +149,7 @@ module rsqrt_tb;
     end
 
     initial begin
-        #2ms;
+        #20ms;
         $display("ERROR watchdog");
         $display("BENCH FAIL");
         $finish;
