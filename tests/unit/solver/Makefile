@@ -10,12 +10,18 @@ LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
 CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
 REFUSE = grep -q "BENCH FAIL" $(1) && ! grep -qx "BENCH PASS" $(1)
 
-.PHONY: all vectors bounds recip lane6 lane7 lane8 pix_out bad
+.PHONY: all vectors fresh bounds recip lane6 lane7 lane8 pix_out bad
 
-all: bounds recip lane6 lane7 lane8 pix_out bad
+all: fresh bounds recip lane6 lane7 lane8 pix_out bad
 
 vectors:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
+
+# the committed vectors and the slot package are what the model and the
+# schedule generator give now
+fresh:
+	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py --out $(BUILD)/cases > /dev/null
+	diff -r -q $(BUILD)/cases $(ROOT)/tests/cases/solver
 
 # the reciprocal's 29-bit Z and U hold every case, and 28 bits must not
 bounds:

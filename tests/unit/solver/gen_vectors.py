@@ -11,6 +11,7 @@ pixels.hex  the expected pixel words, 256 a gate in pixel order
 Run from the repository root: python3 tests/unit/solver/gen_vectors.py
 """
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -26,9 +27,9 @@ PIXELS = 256
 SEED = 20260
 
 
-def write(name, lines):
-    OUT.mkdir(parents=True, exist_ok=True)
-    (OUT / name).write_text("\n".join([HEADER] + lines) + "\n")
+def write(out, name, lines):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / name).write_text("\n".join([HEADER] + lines) + "\n")
 
 
 # reciprocal cases
@@ -95,8 +96,12 @@ def steering(rng):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=OUT)
+    out = parser.parse_args().out
+
     rng = random.Random(SEED)
-    write("recip.hex", recip_cases(rng))
+    write(out, "recip.hex", recip_cases(rng))
 
     times = schedule.build(schedule.DEFAULT_LAT)
     steer = schedule.steering_slots(times)
@@ -135,10 +140,10 @@ def main():
         print(f"gate {gate['window']}: shift {shift}, flag {int(flag)}, "
               f"clamp {int(factor['clamp'])}, norms {min(norms)} to {max(norms)}")
 
-    write("gates.hex", gate_lines)
-    write("factor.hex", factor_lines)
-    write("steer.hex", [f"{arith.steer_word(e):08x}" for v in vectors for e in v])
-    write("pixels.hex", pixel_lines)
+    write(out, "gates.hex", gate_lines)
+    write(out, "factor.hex", factor_lines)
+    write(out, "steer.hex", [f"{arith.steer_word(e):08x}" for v in vectors for e in v])
+    write(out, "pixels.hex", pixel_lines)
 
 
 if __name__ == "__main__":
