@@ -170,12 +170,84 @@ Address map
      - steering memory: element i of pixel p at 0x8000 + 64 p + 4 i, with I in
        bits 15:0 and Q in bits 31:16 (two's complement, scale 2^-15)
 
-Every access must be a 32-bit word (ahb_hsize = 2). Any other size, an address
-outside the map, and any access while the core is in reset get an ERROR
-response, and a write that gets ERROR changes nothing.
+Every access is a 32-bit word (ahb_hsize = 2) at an address with bits 1:0
+zero. The ERROR cases are listed under the AHB-Lite slave below.
+
+AHB-Lite slave
+--------------
+
+The slave takes one transfer at a time and extends its data phase with wait
+states (ahb_hreadyout low) until the core has performed the access. A transfer
+is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high at a rising edge
+of hclk. IDLE and BUSY transfers, and cycles with ahb_hsel low, get an OKAY
+response with no wait state. ahb_hwdata is read in the data phase and must be
+held through the wait states, as AHB-Lite requires.
+
+Every access is carried to the core domain by a four-phase request and
+acknowledge handshake, so its duration depends on the phase between the two
+clocks. The table gives the wait states seen on the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - wait states
+   * - register read or write
+     - 4 to 5
+   * - register access that directly follows another access
+     - 4 to 6
+   * - steering memory read or write, while imaging or not
+     - at most 64
+   * - first access after hresetn rises
+     - 1 more than the above
+
+A read returns its data on ahb_hrdata in the last cycle of the data phase.
+ahb_hrdata keeps the value of the last read until the next one and is 0 after
+a fabric reset. ahb_hresp is low in every cycle except those of an ERROR
+response.
+
+ERROR responses
+~~~~~~~~~~~~~~~
+
+An ERROR response takes the two cycles that AHB-Lite defines: ahb_hresp high
+with ahb_hreadyout low, then ahb_hresp high with ahb_hreadyout high. A
+transfer whose address phase falls in the second cycle is taken as usual. A
+write that gets ERROR changes nothing, with the one exception given under
+resets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - decided in
+     - wait states
+   * - ahb_hsize other than 2
+     - bridge
+     - 1
+   * - ahb_haddr bits 1:0 not zero
+     - bridge
+     - 1
+   * - ahb_haddr outside 0x0000 to 0x00FF and 0x8000 to 0xBFFF
+     - bridge
+     - 1
+   * - register offset 0x20 to 0xFC
+     - core
+     - 5 to 7
+   * - write of 0 to PULSES bits 7:0 or to LOAD bits 15:0
+     - core
+     - 5 to 7
+   * - core in reset when the transfer is taken
+     - bridge
+     - 2
+   * - core entering reset before it has performed the access
+     - bridge
+     - ends within 5 hclk cycles of rst_n falling
 
 Registers
 ---------
+
+Reserved bits read 0 and ignore writes. A write to a read-only register, or to
+a read-only bit, is ignored and gets OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -183,42 +255,206 @@ Registers
    * - offset
      - name
      - access
+     - reset
      - bits
    * - 0x00
      - ID
      - RO
+     - 0xCA901106
      - 31:8 0xCA9011, 7:0 LANES
    * - 0x04
      - CTRL
      - RW
-     - 0 START (write 1 to start a frame; reads 0), 1 CONT (continuous
+     - 0
+     - 0 START (write 1 to start a frame, reads 0), 1 CONT (continuous
        frames), 2 IRQ_EN
    * - 0x08
      - STATUS
      - RO, W1C
+     - 0
      - 0 BUSY (RO), 1 PROCESS (RO, process phase), 2 DONE (W1C),
        3 STREAM_ERR (W1C), 4 CLAMP (W1C), 5 ZERO (W1C), 6 ZERO_NORM (W1C)
    * - 0x0C
      - WIN_START
      - RW
+     - 0
      - 7:0 first range gate of the window
    * - 0x10
      - PULSES
      - RW
-     - 7:0 pulses a frame, 1 to 255; a write of 0 gets ERROR
+     - 1
+     - 7:0 pulses a frame, 1 to 255 (a write of 0 gets ERROR)
    * - 0x14
      - LOAD
      - RW
-     - 15:0 load fraction F, f = F / 2^16; a write of 0 gets ERROR
+     - 0x0100 (f = 1/256)
+     - 15:0 load fraction F, f = F / 2^16 (a write of 0 gets ERROR)
    * - 0x18
      - GATE_FLAGS
      - RO
+     - 0
      - 15:0 gate flag of each window gate of the last processed frame
    * - 0x1C
      - FRAMES
      - RO
-     - 15:0 frames completed since reset
+     - 0
+     - 15:0 frames completed since reset, wrapping at 2^16
 
-Other offsets in 0x0000 to 0x00FF get ERROR. WIN_START, PULSES and LOAD are
-taken at the start of each frame; a write during a frame applies from the
-next one.
+Other offsets in 0x0000 to 0x00FF get ERROR. A write takes effect in the core
+before its OKAY response, so a read that follows returns the new value.
+
+A write of 1 to CTRL.START starts a frame if STATUS.BUSY is clear and is
+ignored while a frame runs. The same write also sets CONT and IRQ_EN, so START
+is written together with the values intended for both. With CONT set, the next frame starts as soon as a frame
+is done, and clearing CONT lets the running frame finish and starts no
+other. IRQ_EN takes effect at once.
+
+WIN_START, PULSES and LOAD are read by the core when a frame starts. A write
+while a frame runs is visible on a read at once and applies from the next
+frame. Every write that has its OKAY response before the write of START
+applies to the frame that START begins. With CONT set, a write that completes
+near the end of a frame applies to the next frame or to the one after it.
+
+The sticky STATUS bits are set by their events in the core and cleared by
+writing 1 to them. An event in the same core cycle as the clearing write
+leaves its bit set.
+
+Interrupt
+~~~~~~~~~
+
+irq is high while STATUS.DONE and CTRL.IRQ_EN are both set. It is
+synchronized into hclk and registered, so it follows a change of either bit
+within 4 hclk cycles of the OKAY of the write that makes it (or of the frame's
+end, for DONE). irq is low during a fabric reset and for 3 hclk cycles after
+it.
+
+Steering memory
+---------------
+
+The steering memory holds 4,096 elements, 16 for each of the 256 pixels, and
+can be read and written at any time, also while imaging. Its contents are
+undefined after power-on and are kept through either reset. The lanes read
+the steering vectors in slots of the solver schedule that leave the memory
+free in 88 of every 136 core cycles, and a host access takes the next free
+slot, so it is never refused or delayed by more than the bound in the
+wait-state table.
+
+A write is in the memory before its OKAY response, and a later read returns
+the new value. A pixel reads its vector in the 136 core cycles before its
+generation starts, so every generation that starts 136 core cycles or more
+after the OKAY of a write uses the new element. A pixel whose vector is being
+rewritten while it is read can combine old and new elements, so vectors
+should be changed between frames, or the image of those pixels taken as mixed
+for one frame.
+
+Resets
+------
+
+The block has two resets, which can be asserted alone or together and in
+either order. rst_n is asynchronous in both directions and is released to the
+core through a two-flop synchronizer. hresetn is asserted asynchronously and
+released synchronously to hclk, as AHB-Lite requires, and resets the bridge
+directly. In test mode (test_mode = 1) rst_n reaches every core flip-flop
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clock that must run
+   * - rst_n
+     - 100 ns
+     - clk
+   * - hresetn
+     - 1.2 us (60 hclk cycles)
+     - clk
+
+The same minimum applies when both resets are asserted, including at power-on.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+rst_n resets the state of every core unit. A frame in progress stops, and
+snap_ready and pix_valid are low until the core has left reset. The registers
+return to their reset values, FRAMES to 0 and the sticky STATUS bits are
+cleared, so irq falls. The steering memory keeps its contents, because the
+input flip-flops of every memory wrapper have no asynchronous reset and take
+their idle values at clock edges while the reset is asserted.
+
+The bridge keeps answering. An access that the core has not completed when
+rst_n falls ends with ERROR, and every access taken while the core is in reset
+gets ERROR. A steering write that ends with ERROR because of the reset may or
+may not have been written, so the element holds its old or its new value. An
+access taken before the core leaves reset is never performed after it.
+
+An access whose address phase is at the first rising edge of hclk after rst_n
+rises gets ERROR. Every access whose address phase is 80 ns or more after
+rst_n rises is performed normally. One that comes in between gets either
+response.
+
+The minimum length follows from the bridge dropping a waiting request. The
+bridge sees the core-alive flag fall within 3 hclk edges (60 ns) of rst_n
+falling and drops its request at the next edge, so the request is low 80 ns
+after assertion. The core samples the request no earlier than 3 clk edges
+after rst_n rises (15.4 ns), so rst_n must stay low for 64.6 ns. The 100 ns
+minimum leaves 35 ns of margin and spans 13 clk edges, enough for every memory
+wrapper to go idle.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+hresetn resets the bridge. During the reset ahb_hreadyout is high, ahb_hresp
+low, ahb_hrdata 0 and irq low. The core is not reset, so a frame keeps
+running, the registers keep their values and events keep being counted. An
+access in progress when hresetn falls gets no response. It may or may not be
+performed, so the target of a write holds its old or its new value.
+
+An access whose address phase is at the first rising edge of hclk after
+hresetn rises is taken and performed normally. It has one extra wait state, in
+which the bridge's synchronizers settle.
+
+The minimum length follows from the handshake. The core sees the request fall
+within 3 clk edges. It may need up to 144 clk cycles to finish a steering
+access that it has already started, because the steering memory performs a
+host access within 144 clk cycles of the request, and it then drops its
+acknowledge at the next edge. That is 148 clk cycles (1,138 ns), and the acknowledge must be low before the
+bridge samples it after the release. A shorter fabric reset can let the bridge
+take the acknowledge of the old access as the answer to the first new one.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets asserted, in any order and with any overlap, the block ends in
+its power-on state except for the steering memory. A steering write in progress
+holds its old or its new value. The first access after hresetn rises gets ERROR
+if the core is still in reset or left it less than 80 ns before, and is
+performed normally otherwise.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - host write and host read of the same steering element
+     - in bus order, since the slave takes one transfer at a time
+   * - host write of a steering element and a lane's read of it
+     - the lane gets the old or the new element (see the steering memory)
+   * - register write while a frame runs
+     - WIN_START, PULSES and LOAD apply from the next frame, CONT at the end of
+       the running frame and IRQ_EN at once
+   * - write of 1 to START while STATUS.BUSY is set
+     - ignored
+   * - write of 1 to a sticky STATUS bit and its event in the same cycle
+     - the bit stays set
+   * - read of FRAMES or STATUS while a frame ends
+     - the value before or after the end
+   * - access and core reset
+     - see the core reset above
+   * - access and fabric reset
+     - see the fabric reset above
+   * - both resets
+     - order free (see both resets)
