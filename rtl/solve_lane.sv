@@ -389,14 +389,14 @@ module solve_lane
   // Each result adds (re^2 + im^2) >> 10. The real square is added first,
   // shifted, and the carry out of the two dropped low parts is added with the
   // imaginary square, which gives the same sum.
-  logic        nbank;
-  logic        nhead;
-  logic        ntail;
+  logic        norm_bank;
+  logic        norm_head;
+  logic        norm_tail;
   logic [9:0]  low_re;
   logic [10:0] low_sum;
   logic        low_carry;
 
-  assign {nbank, nhead, ntail} = n3 ? flags3 : flags2;
+  assign {norm_bank, norm_head, norm_tail} = n3 ? flags3 : flags2;
   assign low_sum   = {1'b0, low_re} + {1'b0, square[9:0]};
   assign low_carry = n3 & low_sum[10];
 
@@ -412,12 +412,12 @@ module solve_lane
   logic [43:0] norm_base;
   logic [43:0] norm_next;
 
-  assign norm_base = (n2 && nhead) ? 44'd0 : norm_acc[nbank];
+  assign norm_base = (n2 && norm_head) ? 44'd0 : norm_acc[norm_bank];
   assign norm_next = norm_base + square[53:10] + {43'd0, low_carry};
 
   always_ff @(posedge gated_clk) begin
     if (n2 || n3) begin
-      norm_acc[nbank] <= norm_next;
+      norm_acc[norm_bank] <= norm_next;
     end
   end
 
@@ -430,7 +430,7 @@ module solve_lane
   logic        zero_norm;
   logic [43:0] recip_norm;
 
-  assign recip_start = n3 & ntail;
+  assign recip_start = n3 & norm_tail;
   assign zero_norm   = (norm_next == 44'd0);
   assign recip_norm  = zero_norm ? 44'd1 : norm_next;
 
@@ -439,7 +439,7 @@ module solve_lane
     .rst_n   (rst_n),
     .start   (recip_start),
     .norm    (recip_norm),
-    .shift   (gen_shift[nbank]),
+    .shift   (gen_shift[norm_bank]),
     .busy    (recip_busy),
     .done    (recip_done),
     .exponent(recip_exponent),
@@ -453,9 +453,9 @@ module solve_lane
 
   always_ff @(posedge gated_clk) begin
     if (recip_start) begin
-      out_gate  <= gen_gate[nbank];
-      out_pixel <= gen_pixel[nbank];
-      out_gflag <= gen_gflag[nbank];
+      out_gate  <= gen_gate[norm_bank];
+      out_pixel <= gen_pixel[norm_bank];
+      out_gflag <= gen_gflag[norm_bank];
       out_zero  <= zero_norm;
     end
   end
