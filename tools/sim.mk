@@ -61,9 +61,10 @@ bench: bench-build
 	  done; \
 	  echo "total cpu $$total s, $$failed failed"; [ $$failed -eq 0 ]; }
 
-# four-state: no control output unknown after reset
+# four-state: no control output unknown after reset; XSTATE_ARGS=+no_reset shows the check failing
 XSTATE_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xstate_tb --seed 1
+XSTATE_ARGS ?=
 xstate:
 	mkdir -p $(SIM_OUT)
-	poppy sim $(XSTATE_FLAGS) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv > $(SIM_OUT)/xstate.log 2>&1; \
+	poppy sim $(XSTATE_FLAGS) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv $(XSTATE_ARGS) > $(SIM_OUT)/xstate.log 2>&1; \
 		status=$$?; tail -5 $(SIM_OUT)/xstate.log; exit $$status
