@@ -150,6 +150,13 @@ module steer_mem_tb;
   endfunction
 
   initial begin
+    #(2_000_000);
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
     wait_max = longest_run() + 5;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -174,7 +181,7 @@ module steer_mem_tb;
 
     // the last generation, whose upper lanes are idle
     base_limit = 255;
-    wait (next_base == 8'd252);
+    wait (int'(next_base) == ((PIXELS - 1) / LANES) * LANES);
     repeat (2 * SLOTS) @(negedge clk);
     imaging = 1'b0;
     repeat (10) @(negedge clk);
