@@ -459,6 +459,7 @@ module capon #(
   pix_out u_pix_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .res_valid_in(res_valid[LANES]),
     .res_data_in (res_data[LANES]),
     .pix_data    (pix_data),

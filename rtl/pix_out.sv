@@ -1,6 +1,9 @@
-module pix_out (
+module pix_out #(
+  parameter int DEPTH = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        res_valid_in,
   input  logic [47:0] res_data_in,
@@ -13,43 +16,56 @@ module pix_out (
   output logic [5:0]  fifo_free
 );
 
-  localparam int DEPTH = 32;
+  localparam int PTR = $clog2(DEPTH);
 
-  logic [47:0] store [DEPTH];
-  logic [4:0]  write_ptr;
-  logic [4:0]  read_ptr;
-  logic [5:0]  count;
+  logic [47:0]    store [DEPTH];
+  logic [PTR-1:0] write_ptr;
+  logic [PTR-1:0] read_ptr;
+  logic [5:0]     count;
 
-  logic        push;
-  logic        pop;
-  logic [4:0]  read_after;
-  logic [4:0]  read_next;
-  logic [5:0]  count_next;
+  logic           push;
+  logic           pop;
+  logic [PTR-1:0] write_after;
+  logic [PTR-1:0] read_after;
+  logic [PTR-1:0] read_next;
+  logic [5:0]     count_next;
 
   // The sequencer starts a generation only when every result in flight has
   // room, so no result meets a full FIFO. One that did would be dropped.
-  assign pop        = pix_valid & pix_ready;
-  assign push       = res_valid_in & (count != 6'(DEPTH));
-  assign read_next  = pop ? read_after : read_ptr;
-  assign count_next = count + {5'd0, push} - {5'd0, pop};
+  assign pop         = pix_valid & pix_ready;
+  assign push        = res_valid_in & (count != 6'(DEPTH));
+  assign write_after = (write_ptr == PTR'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+  assign read_after  = (read_ptr == PTR'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+  assign read_next   = pop ? read_after : read_ptr;
+  assign count_next  = count + {5'd0, push} - {5'd0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_ptr] <= res_data_in;
+  // entries, each on its own gated clock
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_ptr == PTR'(e)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[e] <= res_data_in;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 5'd0;
-      read_ptr  <= 5'd0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
       count     <= 6'd0;
       pix_valid <= 1'b0;
       pix_push  <= 1'b0;
       fifo_free <= 6'(DEPTH);
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_after;
       end
       read_ptr  <= read_next;
       count     <= count_next;
@@ -65,9 +81,8 @@ module pix_out (
   logic [47:0] head_pop;
   logic [47:0] head_hold;
 
-  assign read_after = read_ptr + 5'd1;
-  assign head_pop   = (write_ptr == read_after) ? res_data_in : store[read_after];
-  assign head_hold  = (count == 6'd0) ? res_data_in : pix_data;
+  assign head_pop  = (write_ptr == read_after) ? res_data_in : store[read_after];
+  assign head_hold = (count == 6'd0) ? res_data_in : pix_data;
 
   always_ff @(posedge clk) begin
     if (pop) begin

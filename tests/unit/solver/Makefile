@@ -10,9 +10,9 @@ LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
 CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
 REFUSE = grep -q "BENCH FAIL" $(1) && ! grep -qx "BENCH PASS" $(1)
 
-.PHONY: all vectors fresh bounds recip lane6 lane7 lane8 pix_out bad
+.PHONY: all vectors fresh bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
 
-all: fresh bounds recip lane6 lane7 lane8 pix_out bad
+all: fresh bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
 
 vectors:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
@@ -38,10 +38,13 @@ $(BUILD)/lane%/Vsolve_lane_tb: solve_lane_tb.sv $(LANE_RTL)
 	verilator $(VFLAGS) -GLANES=$* --top-module solve_lane_tb --Mdir $(BUILD)/lane$* \
 	  $(LANE_RTL) solve_lane_tb.sv > $(BUILD)/lane$*_build.log 2>&1
 
-$(BUILD)/pix_out/Vpix_out_tb: pix_out_tb.sv $(ROOT)/rtl/pix_out.sv
+PIX_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
+           $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/pix_out.sv
+
+$(BUILD)/pix_out%/Vpix_out_tb: pix_out_tb.sv $(PIX_RTL)
 	mkdir -p $(BUILD)
-	verilator $(VFLAGS) --top-module pix_out_tb --Mdir $(BUILD)/pix_out \
-	  $(ROOT)/rtl/pix_out.sv pix_out_tb.sv > $(BUILD)/pix_out_build.log 2>&1
+	verilator $(VFLAGS) -GDEPTH=$* --top-module pix_out_tb --Mdir $(BUILD)/pix_out$* \
+	  $(PIX_RTL) pix_out_tb.sv > $(BUILD)/pix_out$*_build.log 2>&1
 
 recip: $(BUILD)/recip/Vrecip_unit_tb
 	cd $(ROOT) && $< > $(BUILD)/recip.log 2>&1; tail -4 $(BUILD)/recip.log
@@ -53,15 +56,15 @@ lane6 lane7 lane8: lane%: $(BUILD)/lane%/Vsolve_lane_tb
 	cd $(ROOT) && $< +seed=2 +skip=40 > $(BUILD)/lane$*_seed2.log 2>&1; tail -4 $(BUILD)/lane$*_seed2.log
 	$(call CHECK,$(BUILD)/lane$*_seed2.log)
 
-pix_out: $(BUILD)/pix_out/Vpix_out_tb
-	cd $(ROOT) && $< > $(BUILD)/pix_out.log 2>&1; tail -4 $(BUILD)/pix_out.log
-	$(call CHECK,$(BUILD)/pix_out.log)
+pix_out32 pix_out16 pix_out20: pix_out%: $(BUILD)/pix_out%/Vpix_out_tb
+	cd $(ROOT) && $< > $(BUILD)/pix_out$*.log 2>&1; tail -4 $(BUILD)/pix_out$*.log
+	$(call CHECK,$(BUILD)/pix_out$*.log)
 
 # every bench must fail once on a corrupted expectation
-bad: $(BUILD)/recip/Vrecip_unit_tb $(BUILD)/lane6/Vsolve_lane_tb $(BUILD)/pix_out/Vpix_out_tb
+bad: $(BUILD)/recip/Vrecip_unit_tb $(BUILD)/lane6/Vsolve_lane_tb $(BUILD)/pix_out32/Vpix_out_tb
 	cd $(ROOT) && $(BUILD)/recip/Vrecip_unit_tb +corrupt > $(BUILD)/recip_bad.log 2>&1; tail -3 $(BUILD)/recip_bad.log
 	$(call REFUSE,$(BUILD)/recip_bad.log)
 	cd $(ROOT) && $(BUILD)/lane6/Vsolve_lane_tb +seed=1 +corrupt > $(BUILD)/lane_bad.log 2>&1; tail -3 $(BUILD)/lane_bad.log
 	$(call REFUSE,$(BUILD)/lane_bad.log)
-	cd $(ROOT) && $(BUILD)/pix_out/Vpix_out_tb +corrupt > $(BUILD)/pix_out_bad.log 2>&1; tail -3 $(BUILD)/pix_out_bad.log
+	cd $(ROOT) && $(BUILD)/pix_out32/Vpix_out_tb +corrupt > $(BUILD)/pix_out_bad.log 2>&1; tail -3 $(BUILD)/pix_out_bad.log
 	$(call REFUSE,$(BUILD)/pix_out_bad.log)

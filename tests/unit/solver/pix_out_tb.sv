@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module pix_out_tb;
+module pix_out_tb #(
+  parameter int DEPTH = 32
+);
 
-  localparam int DEPTH  = 32;
   localparam int CYCLES = 20000;
 
   logic clk = 1'b0;
@@ -16,9 +17,10 @@ module pix_out_tb;
   logic        pix_push;
   logic [5:0]  fifo_free;
 
-  pix_out dut (
+  pix_out #(.DEPTH(DEPTH)) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .res_valid_in(res_valid_in),
     .res_data_in (res_data_in),
     .pix_data    (pix_data),
