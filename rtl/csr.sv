@@ -54,7 +54,6 @@ module csr #(
 
   state_t      state;
   logic        req_sync;
-  logic [1:0]  alive_delay;
   logic        start_access;
   logic        steer_hit;
   logic        reg_hit;
@@ -74,16 +73,11 @@ module csr #(
     .q    (req_sync)
   );
 
-  // Raise the core-alive flag three cycles after release, more than one hclk
-  // period, so that an access in the first hclk cycle after rst_n rises
-  // always gets ERROR.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alive_delay <= 2'd0;
-      core_alive  <= 1'b0;
+      core_alive <= 1'b0;
     end else begin
-      alive_delay <= {alive_delay[0], 1'b1};
-      core_alive  <= alive_delay[1];
+      core_alive <= 1'b1;
     end
   end
 
