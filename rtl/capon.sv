@@ -33,7 +33,8 @@ module capon #(
   output logic [7:0]  scan_out
 );
 
-  localparam int ACC_LANES = 4;
+  localparam int ACC_LANES  = 4;
+  localparam int FIFO_DEPTH = 32;
 
   // scan chains are stitched in the layout flow
   assign scan_out = 8'd0;
@@ -177,7 +178,10 @@ module capon #(
   logic        res_valid [LANES+1];
   logic [47:0] res_data [LANES+1];
 
-  frame_seq #(.LANES(LANES)) u_frame_seq (
+  frame_seq #(
+    .LANES     (LANES),
+    .FIFO_DEPTH(FIFO_DEPTH)
+  ) u_frame_seq (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .ctrl_start   (ctrl_start),
@@ -456,7 +460,7 @@ module capon #(
     );
   end
 
-  pix_out u_pix_out (
+  pix_out #(.DEPTH(FIFO_DEPTH)) u_pix_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),

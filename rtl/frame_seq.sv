@@ -1,7 +1,8 @@
 module frame_seq
   import capon_sched_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES      = 6,
+  parameter int FIFO_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,7 +61,6 @@ module frame_seq
 
   localparam int PIXELS     = 256;
   localparam int GATES      = 16;
-  localparam int FIFO_DEPTH = 32;
   localparam int LEAD       = 4;
 
   localparam logic [1:0] BANK_FREE    = 2'd0;
