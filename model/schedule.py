@@ -12,6 +12,7 @@ STEER_WORDS = 8
 STEER_SPACING = 8
 DEFAULT_LAT = 4
 RSQ_SPACING = 2
+TABLE = 256
 
 
 class ScheduleError(Exception):
@@ -237,6 +238,11 @@ def array(name, width, values, per_line=16):
     return f"  localparam {kind} {name} [{len(values)}] = '{{\n{body}\n  }};\n"
 
 
+def padded(values):
+    # slot tables cover every 8-bit slot number, so no read can pass their end
+    return values + [0] * (TABLE - len(values))
+
+
 def package(times, steer, second, lat):
     rows = table(times)
     span = max(times.values()) + 1
@@ -257,11 +263,11 @@ def package(times, steer, second, lat):
     text += f"  localparam int LAT = {lat};\n"
     text += f"  localparam int SPAN = {span};\n"
     text += f"  localparam int REGS = {max(second) + 1};\n\n"
-    text += array("SLOT_RSQ", 1, rsq) + "\n"
-    text += array("SLOT_I", 4, row_i) + "\n"
-    text += array("SLOT_J", 4, col_j) + "\n"
-    text += array("SLOT_LATE", 1, late) + "\n"
-    text += array("SLOT_FIRST", 1, first) + "\n"
+    text += array("SLOT_RSQ", 1, padded(rsq)) + "\n"
+    text += array("SLOT_I", 4, padded(row_i)) + "\n"
+    text += array("SLOT_J", 4, padded(col_j)) + "\n"
+    text += array("SLOT_LATE", 1, padded(late)) + "\n"
+    text += array("SLOT_FIRST", 1, padded(first)) + "\n"
 
     lines = []
     for i in range(SIZE):

@@ -166,9 +166,13 @@ module solve_lane
 
   // register file read
   // Entries that both generations in flight hold at once have a second
-  // register for bank 1; all others are shared by the two banks.
-  logic signed [27:0] file_re [REGS];
-  logic signed [27:0] file_im [REGS];
+  // register for bank 1; all others are shared by the two banks. The read
+  // side spans every 5-bit register number, the ones past REGS tied to zero,
+  // so that no read can pass the end of the file.
+  localparam int FILE = 32;
+
+  logic signed [27:0] file_re [FILE];
+  logic signed [27:0] file_im [FILE];
   logic [4:0]         reg_col;
   logic [4:0]         reg_row;
 
@@ -351,6 +355,11 @@ module solve_lane
 
     assign file_re[r] = entry_re;
     assign file_im[r] = entry_im;
+  end
+
+  for (genvar r = REGS; r < FILE; r++) begin : g_spare
+    assign file_re[r] = 28'sd0;
+    assign file_im[r] = 28'sd0;
   end
 
   // squared norm
