@@ -3,21 +3,27 @@ set out [lindex $argv 0]
 set threads [lindex $argv 1]
 set sources [lrange $argv 2 end]
 
-set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# the flow platform's copies of the kit's views where it has them, since sign-off reads those
+proc view {kind file} {
+    set copy $::env(FLOW_HOME)/platforms/ihp-sg13g2/$kind/$file
+    if {[file exists $copy]} { return $copy }
+    set library [expr {[string match RM_* $file] ? "sg13g2_sram" : "sg13g2_stdcell"}]
+    return $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/$library/$kind/$file
+}
 
 set_thread_count $threads
 
 # slow corner, macros last
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
 }
-read_lef $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef
+read_lef [view lef sg13g2_tech.lef]
+read_lef [view lef sg13g2_stdcell.lef]
 foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+    read_lef [view lef $macro.lef]
 }
 
 # scan flops, lockup latches and delay cells come from the layout flow
