@@ -47,14 +47,19 @@ $(BUILD)/final.def: $(BUILD)/route.odb flow/final.tcl
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds.py
 	klayout -zz -r scripts/gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/logs/gds.log 2>&1
 
-# layout netlist of a stage, scan included
+# netlists of the synthesis and of a layout stage, each also without the scan outputs
+$(BUILD)/synth_netlist.v: $(BUILD)/synth.v flow/netlist.tcl
+	$(call layout,netlist,netlist,$@)
+
 $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/netlist.tcl
 	$(call layout,netlist,$<,$@)
 
 picture: runs/capon_placed.png
 
+# drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
-	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	DEF=$< PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	magick $(BUILD)/place.png -resize 1200x -colors 32 $@
 
 # checks
 early: $(BUILD)/place.odb
@@ -66,7 +71,7 @@ check: $(BUILD)/place.odb
 slack: $(BUILD)/$(LAST_STAGE).odb
 	python3 scripts/check_slack.py --report $(BUILD)/reports/$(LAST_STAGE)/wns.txt --pending signoff/pending
 
-equiv: $(BUILD)/$(LAST_STAGE)_netlist.v
+equiv: $(BUILD)/$(LAST_STAGE)_netlist.v $(BUILD)/synth_netlist.v
 	$(call equivalence,$<)
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds

@@ -6,6 +6,32 @@ set row_height [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / doub
 set site_width [expr {[[[ord::get_db] findMaster sg13g2_fill_1] getWidth] / double($dbu)}]
 
 # synthesized cell area, by unit
+# synthesis names only registers by their unit, so every other cell takes the unit of a named
+# neighbour, searched breadth first over nets of at most 64 pins
+set unit_of [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first . $name] > 0} {
+        dict set unit_of [$inst getName] [lindex [split $name .] 0]
+        lappend queue $inst
+    }
+}
+for {set i 0} {$i < [llength $queue]} {incr i} {
+    set inst [lindex $queue $i]
+    set unit [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[dict exists $unit_of [$neighbour getName]] || [[$neighbour getMaster] isBlock]} continue
+            dict set unit_of [$neighbour getName] $unit
+            lappend queue $neighbour
+        }
+    }
+}
 set cell_area 0.0
 set unit_area [dict create]
 proc area_of {unit} {
@@ -17,8 +43,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    set name [$inst getName]
-    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+    set unit [expr {[dict exists $unit_of [$inst getName]] ? [dict get $unit_of [$inst getName]] : "top"}]
     dict set unit_area $unit [expr {[area_of $unit] + $area}]
 }
 foreach unit [lsort [dict keys $unit_area]] {
@@ -90,7 +115,7 @@ initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $x0 $y0
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # covariance block
@@ -135,56 +160,64 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # placement guides by unit
 # each box is sized by its unit's area at the target utilization; guides steer the placer and fence
 # nothing, so repair and clock buffers stay free
-proc add_guide {name patterns box} {
+# the placer holds a group inside its region, so a box that cannot take its unit at the placement
+# density is left out and its cells place freely
+proc add_guide {name units box} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType SUGGESTED
-    lassign [lmap v $box { expr {round($v * $dbu)} }] x_lo y_lo x_hi y_hi
-    odb::dbBox_create $region $x_lo $y_lo $x_hi $y_hi
-    set group [odb::dbGroup_create $region $name]
-    set count 0
+    set members {}
+    set area 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
+        set key [$inst getName]
+        if {[dict exists $::unit_of $key] && [dict get $::unit_of $key] in $units} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
         }
     }
-    puts [format "guide %-12s %6d cells in %s" $name $count $box]
+    lassign $box x_lo y_lo x_hi y_hi
+    set fill [expr {$area / max(1.0, ($x_hi - $x_lo) * ($y_hi - $y_lo))}]
+    set text [format "guide %-12s %6d cells, %5.1f%% of %s" $name [llength $members] [expr {100 * $fill}] [lmap v $box { format %.1f $v }]]
+    if {$fill > $::place_density} {
+        puts "$text: left out"
+        return
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType SUGGESTED
+    odb::dbBox_create $region {*}[lmap v $box { expr {round($v * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts $text
 }
 proc unit_width {area height} { expr {$area / $::utilization / $height} }
 
-add_guide input {u_snap_in.*} [list $x0 $y0 [expr {$x0 + $input_w}] $y1]
+add_guide input u_snap_in [list $x0 $y0 [expr {$x0 + $input_w}] $y1]
 
 set channel_y [list [expr {$y0 + $cov_h + $macro_halo}] [expr {$y0 + 3 * $cov_h + $channel_h + 2 * $macro_halo + $macro_halo}]]
 foreach lane {0 1 2 3} {
     set cy [lindex $channel_y [expr {$lane / 2}]]
     set cx [lindex $col_x [expr {$lane % 2}]]
-    add_guide acc_lane_$lane "u_acc_lane_$lane.*" [list $cx $cy [expr {$cx + $cov_w}] [expr {$cy + $channel_h - 2 * $macro_halo}]]
+    add_guide acc_lane_$lane "g_acc\[$lane\]" [list $cx $cy [expr {$cx + $cov_w}] [expr {$cy + $channel_h - 2 * $macro_halo}]]
 }
 
 set band_y [list [expr {$y0 + $fac_h + $macro_halo}] [expr {$y1 - $fac_h - $macro_halo}]]
-add_guide factor {u_load_unit.* u_chol_unit.*} [list $fac_x [lindex $band_y 0] [expr {$fac_x + $fac_w}] [lindex $band_y 1]]
+add_guide factor {u_load_unit u_chol_unit} [list $fac_x [lindex $band_y 0] [expr {$fac_x + $fac_w}] [lindex $band_y 1]]
 
 set lane_y [list [expr {$y0 + $stv_h + $macro_halo}] [expr {$y1 - $stv_h - $macro_halo}]]
 set lane_x $stv_x0
 set stv_lane_w [expr {($east_x - $macro_halo - $stv_x0) / 3.0}]
 foreach lane {0 1 2} {
-    add_guide solve_lane_$lane "u_solve_lane_$lane.*" [list $lane_x [lindex $lane_y 0] [expr {$lane_x + $stv_lane_w}] [lindex $lane_y 1]]
+    add_guide solve_lane_$lane "g_lane\[$lane\]" [list $lane_x [lindex $lane_y 0] [expr {$lane_x + $stv_lane_w}] [lindex $lane_y 1]]
     set lane_x [expr {$lane_x + $stv_lane_w}]
 }
 set lane_x $east_x
 foreach lane {3 4 5} {
-    set width [unit_width [area_of u_solve_lane_$lane] $core_h]
-    add_guide solve_lane_$lane "u_solve_lane_$lane.*" [list $lane_x $y0 [expr {$lane_x + $width}] $y1]
+    set width [unit_width [area_of "g_lane\[$lane\]"] $core_h]
+    add_guide solve_lane_$lane "g_lane\[$lane\]" [list $lane_x $y0 [expr {$lane_x + $width}] $y1]
     set lane_x [expr {$lane_x + $width}]
 }
 set output_w [unit_width [area_of u_pix_out] $core_h]
-add_guide output {u_pix_out.*} [list [expr {$x0 + $core_w - $output_w}] $y0 [expr {$x0 + $core_w}] $y1]
+add_guide output u_pix_out [list [expr {$x0 + $core_w - $output_w}] $y0 [expr {$x0 + $core_w}] $y1]
 
 # pins
 # snapshot west, pixel east, AHB-Lite and irq north over the bridge, clock, reset and test south

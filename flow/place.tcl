@@ -8,6 +8,13 @@ foreach {layer adjustment} $layer_adjustments {
 # first placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# guides
+# the placer keeps every other cell out of a region, repair and scan cells included, so the regions
+# steer only the first placement and are removed before anything is added
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # the constraints are read again, since they name the lockup latch that stitching adds
 source flow/scan_stitch.tcl
 read_sdc constraints/capon_func.sdc

@@ -7,7 +7,7 @@ set scan_masters [dict values $scan_flop_map]
 
 set fabric [dict create]
 foreach cell [all_registers -clock hclk -edge_triggered] {
-    dict set fabric [get_full_name $cell] 1
+    dict set fabric [string map {\\ ""} [get_full_name $cell]] 1
 }
 
 set core_flops {}
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
     lassign [$inst getLocation] x y
     set entry [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    if {[dict exists $fabric [$inst getName]]} { lappend fabric_flops $entry } else { lappend core_flops $entry }
+    if {[dict exists $fabric [string map {\\ ""} [$inst getName]]]} { lappend fabric_flops $entry } else { lappend core_flops $entry }
 }
 set total [expr {[llength $core_flops] + [llength $fabric_flops]}]
 puts "scan: [llength $core_flops] core and [llength $fabric_flops] fabric flops"

@@ -5,6 +5,14 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters [list $cov_master $fac_master $stv_master]
 
+# the platform's copies of the kit's views where it has them, since sign-off reads those
+proc view {kind file} {
+    set copy $::platform/$kind/$file
+    if {[file exists $copy]} { return $copy }
+    set library [expr {[string match RM_* $file] ? "sg13g2_sram" : "sg13g2_stdcell"}]
+    return $::kit/$library/$kind/$file
+}
+
 proc flow_hook {name} {
     if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
         source $::env(FLOW_HOOKS)/$name.tcl
@@ -13,19 +21,19 @@ proc flow_hook {name} {
 
 # corners
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+read_liberty -corner fast [view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macro_masters {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+    read_liberty -corner slow [view lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [view lib ${macro}_fast_1p32V_m55C.lib]
 }
 
 # layout views
 if {$::env(FLOW_INPUT) eq "netlist"} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef [view lef sg13g2_tech.lef]
+    read_lef [view lef sg13g2_stdcell.lef]
     foreach macro $macro_masters {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
+        read_lef [view lef $macro.lef]
     }
     read_verilog $build/synth.v
     link_design $design

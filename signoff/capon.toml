@@ -27,6 +27,18 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# hresetn is released synchronously to hclk by the AHB system, so it takes the AHB-Lite budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 11.0]
+
+# the flow platform's Liberty of the single-port SRAMs gives A_DOUT a max_capacitance of "6.4e-14" pF,
+# a unit slip for the kit's own 0.064 pF, which no load meets
+[[timing.macro_pin]]
+name = ["u_chol_unit.memory*.u_sram.u_macro/A_DOUT*", "u_steer_mem.g_mem*.u_sram.u_macro/A_DOUT*"]
+reason = "the platform's single-port SRAM Liberty states A_DOUT max_capacitance as 6.4e-14 pF where the kit's view has 0.064 pF; the pins are held to the SDC's limits instead"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the full-size flow from synthesis. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, in the functional mode, at the
+last stage that the row names. Hold is the worse of the slow and fast corners. Area is the
+standard-cell area without the SRAMs. Figures before routing rest on estimated parasitics, and
+every SRAM figure rests on the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - DRC
+     - area (mm2)
+   * - `Guides as regions <placement_guides.rst>`_
+     - 232,595
+     - placement
+     - -10.374
+     - -4875
+     - -0.019
+     - not run
+     - not run
+     - 4.26
+   * - `First full-size placement <first_placement.rst>`_, placement
+     - 207,844
+     - placement
+     - +0.619
+     - 0
+     - -0.007
+     - not run
+     - not run
+     - 3.57
+   * - `First full-size placement <first_placement.rst>`_, clock tree
+     - 207,844
+     - clock tree
+     - +0.354
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 3.70
+   * - `First full-size placement <first_placement.rst>`_, global route
+     - 207,844
+     - global route
+     - +0.229
+     - 0
+     - -0.087
+     - 3,087 on 1,985 edges
+     - not run
+     - 3.70
+
+The placed layout of the first full-size placement:
+
+.. image:: capon_placed.png
