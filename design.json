@@ -70,7 +70,7 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/capon_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/capon_func.sdc"]},
   "goal": {"figure": "gate_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
