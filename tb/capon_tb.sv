@@ -10,9 +10,10 @@ module capon_tb;
   localparam int STEER_WORDS = PIXELS * 16;
   localparam int LANES = 6;
 
-  // minimum reset lengths, in cycles of each reset's own clock
-  localparam int CORE_RESET_CYCLES = 4;
-  localparam int FABRIC_RESET_CYCLES = 2;
+  // minimum reset lengths, and the time after rst_n rises from which every access is performed
+  localparam real CORE_RESET_NS = 100.0;
+  localparam int FABRIC_RESET_CYCLES = 60;
+  localparam real CORE_ALIVE_NS = 80.0;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -180,21 +181,34 @@ module capon_tb;
   // resets
 
   realtime core_reset_time;
+  realtime core_release_time;
+  realtime fabric_reset_time;
+  realtime fabric_release_time;
+  bit fabric_first;
 
-  task automatic core_reset(input int cycles);
+  // rst_n is asynchronous both ways; a release is kept clear of hclk edges so that
+  // the first edge after it is not a tie
+  task automatic core_reset(input real length_ns);
+    real position;
     rst_n = 1'b0;
     core_reset_time = $realtime;
-    repeat (cycles) @(posedge clk);
-    #(clk_period_ns / 4.0);
+    #(length_ns);
+    position = $realtime - hclk_phase_ns;
+    position = position - HCLK_PERIOD_NS * $floor(position / HCLK_PERIOD_NS);
+    if (position < 0.5 || position > HCLK_PERIOD_NS - 0.5) #(1.0);
     rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
-  // released at an hclk edge, as AHB-Lite requires
+  // released just after an hclk edge, as AHB-Lite requires
   task automatic fabric_reset(input int cycles);
     hresetn = 1'b0;
+    fabric_reset_time = $realtime;
     repeat (cycles) @(posedge hclk);
     #(SKEW_NS);
     hresetn = 1'b1;
+    fabric_release_time = $realtime;
+    fabric_first = 1'b1;
     ahb_drive_time = $realtime;
   endtask
 
@@ -204,6 +218,20 @@ module capon_tb;
     if (ports_checked && !rst_n && $realtime > core_reset_time) begin
       if (snap_ready) fail("snap_ready high while rst_n is asserted");
       if (pix_valid) fail("pix_valid high while rst_n is asserted");
+    end
+  end
+
+  // the bus outputs during a fabric reset, and irq for 3 cycles after it
+  int fabric_edges;
+  always @(posedge hclk) begin
+    if (ports_checked && !hresetn && $realtime > fabric_reset_time) begin
+      if (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== 32'h0 || irq) begin
+        fail($sformatf("during hresetn: hreadyout %b hresp %b hrdata %08h irq %b", ahb_hreadyout, ahb_hresp, ahb_hrdata, irq));
+      end
+      fabric_edges = 0;
+    end else if (ports_checked && hresetn && $realtime > fabric_release_time) begin
+      if (fabric_edges < 3 && irq) fail($sformatf("irq high %0d hclk edges after hresetn rose", fabric_edges + 1));
+      fabric_edges++;
     end
   end
 
@@ -237,6 +265,9 @@ module capon_tb;
 
   // a transfer starts at a drive point, just after an hclk edge
   realtime ahb_drive_time;
+  realtime ahb_address_time;
+  realtime ahb_done_time;
+  int ahb_waits;
 
   task automatic ahb_align();
     if ($realtime != ahb_drive_time) begin
@@ -252,15 +283,48 @@ module capon_tb;
     ahb_drive_time = $realtime;
   endtask
 
-  // one transfer, started at the current hclk edge; aborted if hresetn falls
+  // the response and wait states that the interface gives a transfer away from any reset
+  task automatic expected_response(input logic write, input logic [15:0] addr, input logic [2:0] size,
+                                   input logic [31:0] wdata, output logic error, output int low, output int high);
+    if (size != 3'd2 || addr[1:0] != 2'b00 || !(addr < 16'h0100 || (addr >= STEER_BASE && addr < 16'hC000))) begin
+      error = 1'b1;
+      low = 1;
+      high = 1;
+    end else if (addr >= STEER_BASE) begin
+      error = 1'b0;
+      low = 0;
+      high = 64;
+    end else if (addr > REG_FRAMES || (write && addr == REG_PULSES && wdata[7:0] == 8'h0)
+                 || (write && addr == REG_LOAD && wdata[15:0] == 16'h0)) begin
+      error = 1'b1;
+      low = 5;
+      high = 7;
+    end else begin
+      error = 1'b0;
+      low = 4;
+      high = 6;
+    end
+  endtask
+
+  // one transfer from the next drive point; aborted if hresetn falls
   task automatic ahb_transfer(input logic write, input logic [15:0] addr, input logic [2:0] size,
                               input logic [31:0] wdata, output logic [31:0] rdata,
                               output logic error, output bit aborted);
     int waits;
+    bit first;
+    bit quiet;
+    realtime started;
+    logic want_error;
+    int low;
+    int high;
     aborted = 1'b0;
     error = 1'b0;
     rdata = 32'h0;
     ahb_align();
+    first = fabric_first;
+    fabric_first = 1'b0;
+    started = $realtime;
+    quiet = rst_n && hresetn && started >= core_release_time + CORE_ALIVE_NS;
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
@@ -271,6 +335,7 @@ module capon_tb;
       @(posedge hclk);
       waits++;
     end while (hresetn && !ahb_hreadyout && waits < 1000);
+    ahb_address_time = $realtime;
     #(SKEW_NS);
     ahb_drive_time = $realtime;
     ahb_idle();
@@ -286,6 +351,8 @@ module capon_tb;
     end while (hresetn && !ahb_hreadyout && waits < 2000);
     error = ahb_hresp;
     rdata = ahb_hrdata;
+    ahb_done_time = $realtime;
+    ahb_waits = waits - 1;
     #(SKEW_NS);
     ahb_drive_time = $realtime;
     if (!hresetn) begin
@@ -295,8 +362,25 @@ module capon_tb;
     if (waits >= 2000) begin
       fail($sformatf("AHB transfer to %04h never completed", addr));
     end
-    if (ahb_trace) $display("%0.1f ns: %s %04h size %0d %08h %s", $realtime, write ? "write" : "read ", addr, size,
-                            write ? wdata : rdata, error ? "ERROR" : "OKAY");
+    if (ahb_trace) $display("%0.1f ns: %s %04h size %0d %08h %s, %0d wait states", $realtime, write ? "write" : "read ",
+                            addr, size, write ? wdata : rdata, error ? "ERROR" : "OKAY", ahb_waits);
+
+    // away from resets every response and its wait states are fixed
+    quiet = quiet && rst_n && core_reset_time < started;
+    if (quiet) begin
+      expected_response(write, addr, size, wdata, want_error, low, high);
+      if (first && ahb_address_time - fabric_release_time < HCLK_PERIOD_NS) begin
+        low++;
+        high++;
+      end else if (first) begin
+        high++;
+      end
+      if (error !== want_error) begin
+        fail($sformatf("%s of %04h size %0d got %s", write ? "write" : "read", addr, size, error ? "ERROR" : "OKAY"));
+      end else if (ahb_waits < low || ahb_waits > high) begin
+        fail($sformatf("%s of %04h took %0d wait states, not %0d to %0d", write ? "write" : "read", addr, ahb_waits, low, high));
+      end
+    end
   endtask
 
   task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
@@ -330,13 +414,50 @@ module capon_tb;
     if (error || aborted) fail($sformatf("read of %04h got %s", addr, aborted ? "no response" : "ERROR"));
   endtask
 
-  task automatic ahb_check(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
-                           input string what);
+  task automatic ahb_check(input logic [15:0] addr, input logic [31:0] value, input string what);
     logic [31:0] data;
     ahb_read(addr, data);
-    if ((data & mask) !== (value & mask)) begin
-      fail($sformatf("%s: read %08h from %04h, expected %08h (mask %08h)", what, data, addr, value, mask));
+    if (data !== value) begin
+      fail($sformatf("%s: read %08h from %04h, expected %08h", what, data, addr, value));
     end
+  endtask
+
+  // a read whose address phase lies in the second cycle of an ERROR response
+  task automatic ahb_error_then_read(input logic [15:0] bad, input logic [15:0] addr, input logic [31:0] value);
+    int waits;
+    ahb_align();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = bad;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #(SKEW_NS);
+    ahb_idle();
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (!(ahb_hresp && !ahb_hreadyout) && waits < 100);
+    if (waits >= 100) fail($sformatf("no ERROR for %04h", bad));
+    #(SKEW_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    @(posedge hclk);
+    if (!ahb_hreadyout || !ahb_hresp) fail("ERROR response without its second cycle");
+    #(SKEW_NS);
+    ahb_idle();
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (!ahb_hreadyout && waits < 100);
+    if (ahb_hresp || ahb_hrdata !== value) begin
+      fail($sformatf("read of %04h taken in an ERROR's second cycle gave %08h %s", addr, ahb_hrdata, ahb_hresp ? "ERROR" : "OKAY"));
+    end
+    #(SKEW_NS);
+    ahb_drive_time = $realtime;
   endtask
 
   // back-to-back writes, each address phase in the data phase of the one before
@@ -356,6 +477,7 @@ module capon_tb;
         waits++;
       end while (!ahb_hreadyout && waits < 2000);
       failed = !ahb_hreadyout || ahb_hresp;
+      if (k > 0 && waits - 1 > 64) fail($sformatf("steering write %0d took %0d wait states", first + k - 1, waits - 1));
       #(SKEW_NS);
       ahb_drive_time = $realtime;
       if (failed) begin
@@ -374,19 +496,21 @@ module capon_tb;
     end
   endtask
 
-  // polls ID until the core answers, after a core reset
-  task automatic wait_core_alive(output int attempts);
+  // every access with its address phase 80 ns or more after rst_n rises is performed
+  task automatic core_ready();
+    if ($realtime < core_release_time + CORE_ALIVE_NS) #(core_release_time + CORE_ALIVE_NS - $realtime);
+    ahb_check(REG_ID, ID_VALUE, "ID 80 ns after rst_n rose");
+  endtask
+
+  // the first access after rst_n rises gets ERROR
+  task automatic core_reset_probe(input real length_ns);
     logic [31:0] data;
     logic error;
     bit aborted;
-    attempts = 0;
-    do begin
-      hclk_cycles(1);
-      ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
-      attempts++;
-      if (!error && data !== ID_VALUE) fail($sformatf("ID read %08h after reset", data));
-    end while (error && attempts < 64);
-    if (error) fail("the core never answered after its reset");
+    core_reset(length_ns);
+    ahb_drive_time = $realtime;
+    ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
+    if (!error) fail("an access at the first hclk edge after rst_n rose got OKAY");
   endtask
 
   // snapshot source
@@ -546,7 +670,8 @@ module capon_tb;
   // case files
 
   task automatic load_case();
-    case_dir = {"tests/cases/bench/", test_name};
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/bench";
+    case_dir = {case_dir, "/", test_name};
     $readmemh({case_dir, "/cfg.hex"}, cfg);
     $readmemh({case_dir, "/stream.hex"}, stream);
     $readmemh({case_dir, "/steer.hex"}, steer);
@@ -565,54 +690,46 @@ module capon_tb;
 
   // sequences
 
-  // both resets at their minimum length, from whatever state the design starts in
+  // both resets at their minimum length from power-on, whatever state the design starts in
   task automatic bring_up();
-    int attempts;
     rst_n = 1'b1;
     hresetn = 1'b1;
-    #1;
-    rst_n = 1'b0;
-    core_reset_time = $realtime;
-    hresetn = 1'b0;
     ahb_idle();
     ahb_haddr = 16'h0;
     ahb_hwdata = 32'h0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'h0;
+    #1;
     fork
+      core_reset(CORE_RESET_NS);
+      fabric_reset(FABRIC_RESET_CYCLES);
       begin
-        // from a random start the reset net can begin low, so a flop only sees it at its first edge
+        // from a random start a reset net can begin low, so a flop only sees it at its first edge
         repeat (2) @(posedge clk);
         #(SKEW_NS);
         ports_checked = 1'b1;
-        repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
-        #(clk_period_ns / 4.0);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
-        #(SKEW_NS);
-        hresetn = 1'b1;
       end
     join
-    wait_core_alive(attempts);
   endtask
 
-  task automatic check_idle_registers(input int frames);
-    ahb_check(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
-    ahb_check(REG_CTRL, 32'h0, 32'h7, "CTRL after reset");
-    ahb_check(REG_STATUS, 32'h0, 32'h7F, "STATUS after reset");
-    ahb_check(REG_FRAMES, 32'(frames), 32'hFFFF, "FRAMES after reset");
+  task automatic check_idle_registers();
+    ahb_check(REG_ID, ID_VALUE, "ID");
+    ahb_check(REG_CTRL, 32'h0, "CTRL after reset");
+    ahb_check(REG_STATUS, 32'h0, "STATUS after reset");
+    ahb_check(REG_WIN_START, 32'h0, "WIN_START after reset");
+    ahb_check(REG_PULSES, 32'h1, "PULSES after reset");
+    ahb_check(REG_LOAD, 32'h100, "LOAD after reset");
+    ahb_check(REG_GATE_FLAGS, 32'h0, "GATE_FLAGS after reset");
+    ahb_check(REG_FRAMES, 32'h0, "FRAMES after reset");
     if (irq) fail("irq high after reset");
   endtask
 
   task automatic load_steering();
-    logic [31:0] data;
     ahb_write_block(0, STEER_WORDS);
     for (int p = 0; p < PIXELS; p += 37) begin
       for (int i = 0; i < 16; i += 5) begin
-        ahb_check(STEER_BASE + 16'(64 * p + 4 * i), steer[16 * p + i], 32'hFFFFFFFF, "steering readback");
+        ahb_check(STEER_BASE + 16'(64 * p + 4 * i), steer[16 * p + i], "steering readback");
       end
     end
   endtask
@@ -623,7 +740,7 @@ module capon_tb;
       for (int e = 0; e < 2; e++) begin
         pixel = 64 * s + 63 * e;
         for (int i = 0; i < 16; i++) begin
-          ahb_check(STEER_BASE + 16'(64 * pixel + 4 * i), steer[16 * pixel + i], 32'hFFFFFFFF, what);
+          ahb_check(STEER_BASE + 16'(64 * pixel + 4 * i), steer[16 * pixel + i], what);
         end
       end
     end
@@ -633,14 +750,14 @@ module capon_tb;
     ahb_write(REG_WIN_START, frame_cfg(frame, 0));
     ahb_write(REG_PULSES, frame_cfg(frame, 1));
     ahb_write(REG_LOAD, frame_cfg(frame, 2));
-    ahb_check(REG_WIN_START, frame_cfg(frame, 0), 32'hFF, "WIN_START");
-    ahb_check(REG_PULSES, frame_cfg(frame, 1), 32'hFF, "PULSES");
-    ahb_check(REG_LOAD, frame_cfg(frame, 2), 32'hFFFF, "LOAD");
+    ahb_check(REG_WIN_START, frame_cfg(frame, 0), "WIN_START");
+    ahb_check(REG_PULSES, frame_cfg(frame, 1), "PULSES");
+    ahb_check(REG_LOAD, frame_cfg(frame, 2), "LOAD");
   endtask
 
   task automatic start(input logic [31:0] mode);
     ahb_write(REG_CTRL, CTRL_START | mode);
-    ahb_check(REG_CTRL, mode, 32'h7, "CTRL after START");
+    ahb_check(REG_CTRL, mode, "CTRL after START");
   endtask
 
   task automatic wait_irq(input longint limit);
@@ -650,28 +767,30 @@ module capon_tb;
     if (!irq) fail("irq did not rise at the end of the frame");
   endtask
 
-  // the frame's own status, then clear its sticky bits
+  // the frame's own status, then clear its sticky bits; irq follows within 4 hclk cycles
   task automatic check_frame_status(input int frame, input int frames_done, input logic [31:0] busy);
-    logic [31:0] status;
-    status = frame_cfg(frame, 3);
-    ahb_check(REG_STATUS, status | busy, 32'h7F, $sformatf("STATUS after frame %0d", frame));
-    ahb_check(REG_GATE_FLAGS, frame_cfg(frame, 4), 32'hFFFF, $sformatf("GATE_FLAGS after frame %0d", frame));
-    ahb_check(REG_FRAMES, 32'(frames_done), 32'hFFFF, "FRAMES");
+    ahb_check(REG_STATUS, frame_cfg(frame, 3) | busy, $sformatf("STATUS after frame %0d", frame));
+    ahb_check(REG_GATE_FLAGS, frame_cfg(frame, 4), $sformatf("GATE_FLAGS after frame %0d", frame));
+    ahb_check(REG_FRAMES, 32'(frames_done), "FRAMES");
     ahb_write(REG_STATUS, ST_STICKY);
-    ahb_check(REG_STATUS, busy, 32'h7F, "STATUS after clearing");
-    hclk_cycles(6);
-    if (irq) fail("irq still high after DONE was cleared");
+    ahb_check(REG_STATUS, busy, "STATUS after clearing");
+    hclk_cycles(3);
+    if (irq) fail("irq still high 4 hclk cycles after DONE was cleared");
   endtask
 
-  // polls STATUS while a frame runs; every read must show BUSY
+  // polls STATUS while a frame runs; every read shows BUSY, and PROCESS while pixels flow
   task automatic poll_busy(input int reads, input int gap);
+    logic [31:0] data;
     for (int k = 0; k < reads; k++) begin
       hclk_cycles(gap);
       if (exp_count > 16 && exp_count < FRAME_PIXELS - 64) begin
-        ahb_check(REG_STATUS, ST_BUSY | ST_PROCESS, ST_BUSY | ST_PROCESS, "STATUS while imaging");
+        ahb_read(REG_STATUS, data);
+        if (data[1:0] !== 2'b11) fail($sformatf("STATUS %08h while imaging", data));
       end else begin
-        ahb_check(REG_STATUS, ST_BUSY, ST_BUSY, "STATUS while busy");
+        ahb_read(REG_STATUS, data);
+        if (data[0] !== 1'b1) fail($sformatf("STATUS %08h while a frame runs", data));
       end
+      if (data[31:7] !== 25'h0) fail($sformatf("STATUS %08h has reserved bits set", data));
     end
   endtask
 
@@ -692,11 +811,26 @@ module capon_tb;
   task automatic test_workload();
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
     src_jump = segment(0);
-    measure_gates = 1'b1;
-    run_frame(0, 1, 32'h0);
+    configure(0);
+    src_stop = src_count;
+    expect_frame(0);
+    start(CTRL_IRQ_EN);
+    poll_busy(4, 500);
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+
+    // irq follows IRQ_EN within 4 hclk cycles
+    ahb_write(REG_CTRL, 32'h0);
+    hclk_cycles(4);
+    if (irq) fail("irq high 4 hclk cycles after IRQ_EN was cleared");
+    ahb_write(REG_CTRL, CTRL_IRQ_EN);
+    hclk_cycles(4);
+    if (!irq) fail("irq low 4 hclk cycles after IRQ_EN was set with DONE");
+    check_frame_status(0, 1, 32'h0);
+
     $display("FIGURE gate_cycles %0d", gate_cycles_max);
     if (gate_cycles_max > 6000) fail($sformatf("gate_cycles %0d over the specification's 6000", gate_cycles_max));
   endtask
@@ -704,7 +838,7 @@ module capon_tb;
   task automatic test_loads();
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
     src_jump = segment(0);
     run_frame(0, 1, 32'h0);
@@ -713,7 +847,7 @@ module capon_tb;
   task automatic test_stall();
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
     src_jump = segment(0);
     configure(0);
@@ -744,7 +878,7 @@ module capon_tb;
   task automatic test_two_frames();
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
     src_jump = segment(0);
     src_stop = segment(1);
@@ -752,72 +886,97 @@ module capon_tb;
     expect_frame(0);
     start(CTRL_CONT | CTRL_IRQ_EN);
 
-    // registers written during a frame apply from the next one
+    // registers written during a frame read back at once and apply from the next one
     wait_beats(100, 20000);
     ahb_write(REG_LOAD, frame_cfg(1, 2));
     ahb_write(REG_PULSES, frame_cfg(1, 1));
     ahb_write(REG_WIN_START, frame_cfg(1, 0));
+    ahb_check(REG_LOAD, frame_cfg(1, 2), "LOAD written during a frame");
+    ahb_check(REG_PULSES, frame_cfg(1, 1), "PULSES written during a frame");
+    ahb_check(REG_WIN_START, frame_cfg(1, 0), "WIN_START written during a frame");
     wait_pixels(FRAME_PIXELS, 400000);
     wait_irq(2000);
     check_frame_status(0, 1, ST_BUSY);
 
+    // clearing CONT lets the second frame finish and starts no third
     expect_frame(1);
     src_stop = src_count;
     ahb_write(REG_CTRL, CTRL_IRQ_EN);
     wait_pixels(FRAME_PIXELS, 400000);
     wait_irq(2000);
     check_frame_status(1, 2, 32'h0);
+    hclk_cycles(500);
+    ahb_check(REG_STATUS, 32'h0, "STATUS after the last frame");
+    ahb_check(REG_FRAMES, 32'h2, "FRAMES after the last frame");
   endtask
 
   task automatic test_rst_core();
-    int attempts;
     logic [31:0] data;
     logic error;
     bit aborted;
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
 
-    // reset during accumulation, with a beat offered
+    // core reset during accumulation, with a beat offered; accesses taken in reset get ERROR after 2 wait states
     src_jump = segment(0);
     src_stop = segment(1);
     configure(0);
     start(CTRL_IRQ_EN);
     wait_beats(300, 20000);
     fork
-      core_reset(40);
+      core_reset_probe(400.0);
       begin
-        hclk_cycles(2);
-        ahb_read_error(REG_STATUS, 3'd2);
-        ahb_write_error(STEER_BASE + 16'h0040, 32'h1234_5678, 3'd2);
+        hclk_cycles(5);
+        ahb_transfer(1'b0, REG_STATUS, 3'd2, 32'h0, data, error, aborted);
+        if (!error || ahb_waits != 2) fail($sformatf("read in core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
+        ahb_transfer(1'b1, STEER_BASE + 16'h0040, 3'd2, 32'h1234_5678, data, error, aborted);
+        if (!error || ahb_waits != 2) fail($sformatf("write in core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
       end
     join
-    hclk_cycles(1);
-    ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
-    if (!error && data !== ID_VALUE) fail($sformatf("ID read %08h in the first cycle after rst_n", data));
-    wait_core_alive(attempts);
-    $display("core answered after %0d reads", attempts);
-    check_idle_registers(0);
-    if (snap_ready) fail("snap_ready high after a core reset without START");
+    core_ready();
+    check_idle_registers();
+    ahb_check(STEER_BASE + 16'h0040, steer[16], "steering word written while the core was in reset");
+    repeat (50) begin
+      @(posedge clk);
+      if (snap_ready) fail("snap_ready high after a core reset without START");
+    end
 
-    // reset during imaging
+    // core reset of minimum length during imaging
     src_jump = segment(1);
     src_stop = src_count;
     configure(0);
     expect_frame(0);
     start(CTRL_IRQ_EN);
     wait_pixels(3 * PIXELS + 100, 400000);
-    core_reset(CORE_RESET_CYCLES);
+    core_reset(CORE_RESET_NS);
     exp_frame = -1;
-    wait_core_alive(attempts);
-    check_idle_registers(0);
+    core_ready();
+    check_idle_registers();
     check_steering_sample("steering after a core reset");
-    ahb_check(STEER_BASE + 16'h0040, steer[16], 32'hFFFFFFFF, "steering word written while the core was in reset");
 
-    // the same data again
+    // the same data again; then a core reset clears DONE, and irq falls
     src_jump = segment(1);
-    run_frame(1, 1, 32'h0);
+    configure(1);
+    src_stop = src_count;
+    expect_frame(1);
+    start(CTRL_IRQ_EN);
+    poll_busy(4, 500);
+    wait_pixels(FRAME_PIXELS, 400000);
+    wait_irq(2000);
+    ahb_check(REG_STATUS, frame_cfg(1, 3), "STATUS after the frame");
+    ahb_check(REG_GATE_FLAGS, frame_cfg(1, 4), "GATE_FLAGS after the frame");
+    ahb_check(REG_FRAMES, 32'h1, "FRAMES after the frame");
+    fork
+      core_reset(CORE_RESET_NS);
+      begin
+        hclk_cycles(4);
+        if (irq) fail("irq high 4 hclk cycles after rst_n fell with DONE set");
+      end
+    join
+    core_ready();
+    check_idle_registers();
   endtask
 
   task automatic test_rst_fabric();
@@ -826,7 +985,7 @@ module capon_tb;
     bit aborted;
     load_case();
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
     load_steering();
     src_jump = segment(0);
     configure(0);
@@ -837,55 +996,72 @@ module capon_tb;
     // fabric reset during accumulation, in the middle of a read
     wait_beats(200, 20000);
     fork
-      begin
-        ahb_transfer(1'b0, REG_PULSES, 3'd2, 32'h0, data, error, aborted);
-      end
+      ahb_transfer(1'b0, REG_PULSES, 3'd2, 32'h0, data, error, aborted);
       begin
         hclk_cycles(2);
         fabric_reset(FABRIC_RESET_CYCLES);
       end
     join
-    if (!aborted && (error || data[7:0] !== frame_cfg(0, 1))) fail($sformatf("read across hresetn gave %08h", data));
+    if (!aborted && (error || data !== frame_cfg(0, 1))) fail($sformatf("read across hresetn gave %08h", data));
 
-    // a write in the first cycle after hresetn rises
+    // a write at the first hclk edge after hresetn rises is performed
     ahb_write(REG_WIN_START, 32'h0000_00A5);
-    ahb_check(REG_WIN_START, 32'h0000_00A5, 32'hFF, "write in the first cycle after hresetn");
-    ahb_check(REG_PULSES, frame_cfg(0, 1), 32'hFF, "read after hresetn");
+    ahb_check(REG_WIN_START, 32'h0000_00A5, "write at the first edge after hresetn");
+    ahb_check(REG_PULSES, frame_cfg(0, 1), "PULSES after hresetn");
+
+    // START while the frame runs is ignored
+    ahb_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    ahb_check(REG_CTRL, CTRL_IRQ_EN, "CTRL after START during a frame");
 
     // again during imaging, in the middle of a steering write
     wait_pixels(5 * PIXELS, 400000);
     fork
-      begin
-        ahb_transfer(1'b1, STEER_BASE + 16'h0100, 3'd2, steer[64], data, error, aborted);
-      end
+      ahb_transfer(1'b1, STEER_BASE + 16'h0100, 3'd2, steer[64], data, error, aborted);
       begin
         hclk_cycles(3);
         fabric_reset(FABRIC_RESET_CYCLES);
       end
     join
     ahb_write(REG_LOAD, 32'h0000_0123);
-    ahb_check(REG_LOAD, 32'h0000_0123, 32'hFFFF, "write in the first cycle after hresetn");
-    ahb_check(STEER_BASE + 16'h0100, steer[64], 32'hFFFFFFFF, "steering word after hresetn");
+    ahb_check(REG_LOAD, 32'h0000_0123, "write at the first edge after hresetn");
+    ahb_check(STEER_BASE + 16'h0100, steer[64], "steering word after hresetn");
     poll_busy(3, 200);
 
-    // the frame goes on to its end
+    // the frame goes on to its end, and only one frame runs
     wait_pixels(FRAME_PIXELS, 400000);
     wait_irq(2000);
     check_frame_status(0, 1, 32'h0);
-    ahb_check(REG_WIN_START, 32'h0000_00A5, 32'hFF, "WIN_START at the end");
+    ahb_check(REG_WIN_START, 32'h0000_00A5, "WIN_START at the end");
+    hclk_cycles(500);
+    ahb_check(REG_STATUS, 32'h0, "STATUS after the frame");
+    ahb_check(REG_FRAMES, 32'h1, "FRAMES after the frame");
   endtask
 
   task automatic test_ahb_errors();
-    logic [15:0] bad [0:9];
+    logic [15:0] bad [0:14];
+    logic [15:0] target [0:4];
+    logic [31:0] data;
+    logic error;
+    bit aborted;
     bring_up();
-    check_idle_registers(0);
-    ahb_write(REG_WIN_START, 32'h0000_0011);
-    ahb_write(REG_PULSES, 32'h0000_0022);
-    ahb_write(REG_LOAD, 32'h0000_3333);
+    check_idle_registers();
+
+    // reserved bits ignore writes and read 0
+    ahb_write(REG_WIN_START, 32'hFFFF_FF11);
+    ahb_write(REG_PULSES, 32'h1234_5622);
+    ahb_write(REG_LOAD, 32'hFFFF_3333);
+    ahb_write(REG_CTRL, 32'hFFFF_FFF4);
+    ahb_check(REG_WIN_START, 32'h0000_0011, "WIN_START");
+    ahb_check(REG_PULSES, 32'h0000_0022, "PULSES");
+    ahb_check(REG_LOAD, 32'h0000_3333, "LOAD");
+    ahb_check(REG_CTRL, CTRL_IRQ_EN, "CTRL");
+    ahb_write(REG_CTRL, 32'h0);
     ahb_write(STEER_BASE, 32'hCAFE_F00D);
     ahb_write(16'hBFFC, 32'h0BAD_BEEF);
 
-    bad = '{16'h0020, 16'h0024, 16'h00FC, 16'h0100, 16'h1000, 16'h4000, 16'h7FFC, 16'hC000, 16'hE000, 16'hFFFC};
+    // every address, alignment and size the map refuses
+    bad = '{16'h0020, 16'h0024, 16'h00FC, 16'h0100, 16'h1000, 16'h4000, 16'h7FFC, 16'hC000, 16'hE000, 16'hFFFC,
+            16'h0002, 16'h000D, 16'h8001, 16'h8002, 16'hBFFF};
     foreach (bad[k]) begin
       ahb_read_error(bad[k], 3'd2);
       ahb_write_error(bad[k], 32'hFFFF_FFFF, 3'd2);
@@ -899,40 +1075,51 @@ module capon_tb;
       end
     end
     ahb_write_error(REG_PULSES, 32'h0, 3'd2);
+    ahb_write_error(REG_PULSES, 32'h0000_0100, 3'd2);
     ahb_write_error(REG_LOAD, 32'h0, 3'd2);
-    ahb_check(REG_WIN_START, 32'h0000_0011, 32'hFF, "WIN_START after refused writes");
-    ahb_check(REG_PULSES, 32'h0000_0022, 32'hFF, "PULSES after refused writes");
-    ahb_check(REG_LOAD, 32'h0000_3333, 32'hFFFF, "LOAD after refused writes");
-    ahb_check(STEER_BASE, 32'hCAFE_F00D, 32'hFFFFFFFF, "steering word after refused writes");
-    ahb_check(16'hBFFC, 32'h0BAD_BEEF, 32'hFFFFFFFF, "last steering word");
+    ahb_write_error(REG_LOAD, 32'h0001_0000, 3'd2);
+    ahb_check(REG_WIN_START, 32'h0000_0011, "WIN_START after refused writes");
+    ahb_check(REG_PULSES, 32'h0000_0022, "PULSES after refused writes");
+    ahb_check(REG_LOAD, 32'h0000_3333, "LOAD after refused writes");
+    ahb_check(STEER_BASE, 32'hCAFE_F00D, "steering word after refused writes");
+    ahb_check(16'hBFFC, 32'h0BAD_BEEF, "last steering word");
 
-    // STATUS bits are read-only or write-one-to-clear
+    // read-only registers and bits ignore writes
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_GATE_FLAGS, 32'hFFFF_FFFF);
+    ahb_write(REG_FRAMES, 32'hFFFF_FFFF);
     ahb_write(REG_STATUS, 32'hFFFF_FFFF);
-    ahb_check(REG_STATUS, 32'h0, 32'h7F, "STATUS after writing ones");
+    ahb_check(REG_ID, ID_VALUE, "ID after a write");
+    ahb_check(REG_GATE_FLAGS, 32'h0, "GATE_FLAGS after a write");
+    ahb_check(REG_FRAMES, 32'h0, "FRAMES after a write");
+    ahb_check(REG_STATUS, 32'h0, "STATUS after writing ones");
 
-    // everything that needs the core gets ERROR while it is in reset
-    rst_n = 1'b0;
-    core_reset_time = $realtime;
-    hclk_cycles(4);
-    ahb_read_error(REG_ID, 3'd2);
-    ahb_read_error(REG_STATUS, 3'd2);
-    ahb_write_error(REG_WIN_START, 32'h0000_0055, 3'd2);
-    ahb_read_error(STEER_BASE, 3'd2);
-    ahb_write_error(STEER_BASE, 32'h0000_0000, 3'd2);
-    ahb_write_error(16'h0100, 32'h0000_0000, 3'd2);
-    #(clk_period_ns / 3.0);
-    rst_n = 1'b1;
-    begin
-      int attempts;
-      wait_core_alive(attempts);
-    end
-    ahb_check(STEER_BASE, 32'hCAFE_F00D, 32'hFFFFFFFF, "steering word after writes refused in reset");
-    check_idle_registers(0);
+    // a transfer whose address phase is in the second cycle of an ERROR
+    ahb_error_then_read(16'h0100, REG_WIN_START, 32'h0000_0011);
+    ahb_error_then_read(16'h0020, REG_PULSES, 32'h0000_0022);
+
+    // everything that needs the core gets ERROR after 2 wait states while it is in reset
+    target = '{REG_ID, REG_STATUS, REG_WIN_START, STEER_BASE, STEER_BASE};
+    fork
+      core_reset(800.0);
+      begin
+        hclk_cycles(5);
+        foreach (target[k]) begin
+          ahb_transfer(k == 2 || k == 4 ? 1'b1 : 1'b0, target[k], 3'd2, 32'h0000_0055, data, error, aborted);
+          if (!error || ahb_waits != 2) begin
+            fail($sformatf("access to %04h in core reset: %s after %0d wait states", target[k], error ? "ERROR" : "OKAY", ahb_waits));
+          end
+        end
+        if (rst_n !== 1'b0) fail("the accesses in core reset outlasted the reset");
+      end
+    join
+    core_ready();
+    ahb_check(STEER_BASE, 32'hCAFE_F00D, "steering word after a write refused in reset");
+    check_idle_registers();
   endtask
 
   // resets swept across the cycles of one access between the clocks
   task automatic test_reset_sweep();
-    int attempts;
     int span;
     longint begun;
     logic [31:0] data;
@@ -940,8 +1127,9 @@ module capon_tb;
     logic [31:0] value;
     logic error;
     bit aborted;
+    realtime address;
     bring_up();
-    check_idle_registers(0);
+    check_idle_registers();
 
     // the span of one access and its return to idle, in hclk cycles
     begun = hcycle;
@@ -952,7 +1140,7 @@ module capon_tb;
       ahb_write(STEER_BASE + 16'(4 * k), 32'hA000_0000 | 32'(k));
     end
 
-    // core reset alone, at each core cycle of a write
+    // core reset alone, from each core cycle of a steering write
     for (int k = 0; k < (span * 20) / 8 + 2; k++) begin
       old = 32'hA000_0000 | 32'(k % 64);
       value = 32'hB000_0000 | 32'(k);
@@ -961,20 +1149,45 @@ module capon_tb;
         begin
           repeat (k) @(posedge clk);
           #(clk_period_ns / 3.0);
-          core_reset(CORE_RESET_CYCLES);
+          core_reset(CORE_RESET_NS);
         end
       join
-      wait_core_alive(attempts);
+      if (error && ahb_done_time > (ahb_address_time > core_reset_time ? ahb_address_time : core_reset_time) + 5 * HCLK_PERIOD_NS + 0.5) begin
+        fail($sformatf("core reset at cycle %0d: ERROR came %.1f ns after rst_n fell", k, ahb_done_time - core_reset_time));
+      end
+      core_ready();
       ahb_read(STEER_BASE + 16'(4 * (k % 64)), data);
-      if (error && data !== old) fail($sformatf("core reset at cycle %0d: write got ERROR but changed the word to %08h", k, data));
       if (!error && data !== value) fail($sformatf("core reset at cycle %0d: write got OKAY but the word is %08h", k, data));
-      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64), 32'hFFFFFFFF,
+      if (error && data !== value && data !== old) fail($sformatf("core reset at cycle %0d: write left %08h", k, data));
+      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64),
                 $sformatf("neighbour after core reset at cycle %0d", k));
       ahb_write(STEER_BASE + 16'(4 * (k % 64)), old);
-      check_idle_registers(0);
+      check_idle_registers();
     end
 
-    // fabric reset alone, at each hclk cycle of a read and of a write
+    // writes taken while the core is in reset are never performed after it
+    for (int k = 0; k < 16; k++) begin
+      old = 32'hA000_0000 | 32'(k);
+      value = 32'hE000_0000 | 32'(k);
+      fork
+        core_reset(300.0);
+        begin
+          #(60.0 + 20.0 * k);
+          ahb_transfer(1'b1, STEER_BASE + 16'(4 * k), 3'd2, value, data, error, aborted);
+        end
+      join
+      address = ahb_address_time;
+      core_ready();
+      ahb_read(STEER_BASE + 16'(4 * k), data);
+      if (address < core_release_time && !error) fail($sformatf("write taken in core reset (step %0d) got OKAY", k));
+      if (address < core_release_time && data !== old) fail($sformatf("write taken in core reset (step %0d) was performed", k));
+      if (address >= core_release_time + CORE_ALIVE_NS && error) fail($sformatf("write 80 ns after rst_n rose (step %0d) got ERROR", k));
+      if (!error && data !== value) fail($sformatf("write after rst_n rose (step %0d) got OKAY but left %08h", k, data));
+      if (error && data !== value && data !== old) fail($sformatf("write near rst_n rising (step %0d) left %08h", k, data));
+      ahb_write(STEER_BASE + 16'(4 * k), old);
+    end
+
+    // fabric reset alone, from each hclk cycle of a read and of a write
     for (int k = 0; k < span; k++) begin
       fork
         ahb_transfer(1'b0, STEER_BASE + 16'(4 * (k % 64)), 3'd2, 32'h0, data, error, aborted);
@@ -987,7 +1200,7 @@ module capon_tb;
       if (!aborted && (error || data !== (32'hA000_0000 | 32'(k % 64)))) begin
         fail($sformatf("fabric reset at cycle %0d: read gave %08h", k, data));
       end
-      ahb_check(STEER_BASE + 16'(4 * ((k + 7) % 64)), 32'hA000_0000 | 32'((k + 7) % 64), 32'hFFFFFFFF,
+      ahb_check(STEER_BASE + 16'(4 * ((k + 7) % 64)), 32'hA000_0000 | 32'((k + 7) % 64),
                 $sformatf("first read after fabric reset at cycle %0d", k));
       value = 32'hC000_0000 | 32'(k);
       fork
@@ -1004,35 +1217,55 @@ module capon_tb;
         fail($sformatf("fabric reset at cycle %0d: write left %08h", k, data));
       end
       if (!aborted && !error && data !== value) fail($sformatf("fabric reset at cycle %0d: write got OKAY but left %08h", k, data));
-      ahb_check(REG_WIN_START, 32'(k), 32'hFF, $sformatf("register after fabric reset at cycle %0d", k));
-      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64), 32'hFFFFFFFF,
+      ahb_check(REG_WIN_START, 32'(k), $sformatf("register after fabric reset at cycle %0d", k));
+      ahb_check(STEER_BASE + 16'(4 * ((k + 1) % 64)), 32'hA000_0000 | 32'((k + 1) % 64),
                 $sformatf("neighbour after fabric reset at cycle %0d", k));
       ahb_write(STEER_BASE + 16'(4 * (k % 64)), 32'hA000_0000 | 32'(k % 64));
     end
+    ahb_write(REG_WIN_START, 32'h0);
 
-    // both together, at minimum length
+    // both together at minimum length; the core has left reset long before hresetn rises
     for (int k = 0; k < span; k++) begin
+      value = 32'hD000_0000 | 32'(k);
       fork
-        ahb_transfer(1'b1, STEER_BASE + 16'(4 * (k % 64)), 3'd2, 32'hD000_0000 | 32'(k), data, error, aborted);
+        ahb_transfer(1'b1, STEER_BASE + 16'(4 * (k % 64)), 3'd2, value, data, error, aborted);
         begin
           repeat (k) @(posedge hclk);
           #(HCLK_PERIOD_NS / 3.0);
           fork
-            core_reset(CORE_RESET_CYCLES);
+            core_reset(CORE_RESET_NS);
             fabric_reset(FABRIC_RESET_CYCLES);
           join
         end
       join
-      wait_core_alive(attempts);
+      ahb_check(REG_ID, ID_VALUE, $sformatf("first read after both resets at cycle %0d", k));
       ahb_read(STEER_BASE + 16'(4 * (k % 64)), data);
-      if (data !== (32'hD000_0000 | 32'(k)) && data !== (32'hA000_0000 | 32'(k % 64))) begin
+      if (data !== value && data !== (32'hA000_0000 | 32'(k % 64))) begin
         fail($sformatf("both resets at cycle %0d: write left %08h", k, data));
       end
-      check_idle_registers(0);
+      check_idle_registers();
       ahb_write(STEER_BASE + 16'(4 * (k % 64)), 32'hA000_0000 | 32'(k % 64));
     end
+
+    // the other order: the core still in reset, or out of it for less than 80 ns, when hresetn rises
+    for (int k = 0; k < 2; k++) begin
+      fork
+        begin
+          fabric_reset(FABRIC_RESET_CYCLES);
+          ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
+          if (!error) fail($sformatf("first access after hresetn got OKAY with the core %s", k == 0 ? "in reset" : "just out of it"));
+        end
+        begin
+          #(1000.0);
+          core_reset(k == 0 ? 400.0 : 160.0);
+        end
+      join
+      core_ready();
+      check_idle_registers();
+    end
+
     for (int k = 0; k < 64; k++) begin
-      ahb_check(STEER_BASE + 16'(4 * k), 32'hA000_0000 | 32'(k), 32'hFFFFFFFF, "steering words after the sweeps");
+      ahb_check(STEER_BASE + 16'(4 * k), 32'hA000_0000 | 32'(k), "steering words after the sweeps");
     end
     if (pixels_taken != 0) fail("pixels without a frame");
   endtask
@@ -1043,6 +1276,8 @@ module capon_tb;
     hcycle = 0;
     measure_gates = 1'b0;
     ports_checked = 1'b0;
+    fabric_first = 1'b0;
+    fabric_edges = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s", test_name);
     case (test_name)
