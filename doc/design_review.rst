@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, with each
+finding shown on a concrete failing case, and fixed before the RTL was written.
+A second set of cases came from a later reading of the plan and the
+requirements. Findings made while building the block are listed last. The last
+column names the testbench run (``+test=NAME``), unit test, script or layout
+run that covers the finding; a finding that nothing covers yet says so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Lane results collide on the result chain: lane k finishes at c + k and
+       lane 0's result reaches stage k at c + k, so five of six results of a
+       generation are overwritten.
+     - high
+     - A lane puts its result onto the chain only into an empty position, so
+       the results of a generation ride distinct, consecutive positions.
+     - ``workload`` (every pixel once, with its own index, in order); solver
+       unit test (consecutive positions, a lane fault that inserts blindly is
+       caught)
+   * - The covariance channels cannot hold the accumulator lanes: a pin-side
+       halo equal to the 140 um channel leaves no rows, and two whole lanes need
+       73% of a channel.
+     - high
+     - 10 um halos on every side; only the adders and memory registers stay in
+       the channels; the multipliers and the snapshot buffer move to a 0.2 mm
+       input strip.
+     - placement runs (runs/), placed utilization by region
+   * - A diagonal load added as an integer before normalization truncates to
+       zero for small inputs and overflows 2^31 at full scale; with a zero load
+       and fewer than 16 pulses the pivots are exactly 0.
+     - high
+     - The load is added after normalization in the mantissa domain with a
+       guard bit, F is at least 1 (2^-16), pivots are clamped to the load
+       floor with a sticky flag, and an all-zero gate takes exponent 0 and is
+       flagged.
+     - ``loads_min`` (one pulse of 1-LSB samples at F = 1, so every gate is
+       rank one, and an all-zero gate), ``loads_full``, ``window_gap``; model
+       tests; factorization unit test (a rank-one gate that clamps)
+   * - The 0.75 ns clock slew limit is not the binding one: sign-off holds every
+       clock pin to 150 ps at the typical corner and the SRAM clock pins'
+       Liberty limit is 0.476 ns.
+     - high
+     - The tree is built to 150 ps typical at every clock pin, SRAMs included.
+     - not yet covered: the clock slew script runs on the first routed layout
+   * - SRAM hold at the slow corner (about 1.0 ns against 0.4 ns clock-to-Q)
+       would need 0.6 ns of delay on about 850 SRAM inputs.
+     - medium
+     - Every SRAM clock pin is taken about 0.7 ns early from the tree.
+     - not yet covered: the hold-buffer area script runs on the first routed
+       layout
+   * - Lane regions of equal width put four lanes at 69% between the steering
+       memories and two at 46%.
+     - medium
+     - Regions sized by area: three lanes between the steering memories, three
+       east of them.
+     - placement runs (runs/)
+   * - Write-without-read on the first pulse clears a gate only if the first
+       pulse reaches it, so a short first pulse leaves later gates on top of the
+       previous frame's sums.
+     - medium
+     - A written bit per gate, cleared at frame start.
+     - ``frame_edges``, ``window_gap``; covariance unit test
+   * - The handshake's held address, data and read data can change under one
+       side's reset while the other side still sees the old request.
+     - medium
+     - The held registers have no reset and load only while the handshake is
+       idle; an access during which the core enters reset ends with ERROR.
+     - ``rst_core``, ``rst_fabric``, ``reset_sweep``; control unit test
+   * - A zero steering vector gives a squared norm of 0, which the reciprocal
+       cannot represent.
+     - medium
+     - The norm is clamped to 1 and the pixel carries the zero-norm flag.
+     - ``loads_min`` (a zero steering vector); solver unit test
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The end of a frame's last pulse was undefined: with 64-gate pulses,
+       WIN_START = 0 and PULSES = 4, the 384 beats after window gate 15 of
+       pulse 4 would head the next frame without a start of pulse.
+     - high
+     - Accumulation ends after the last beat of window gate 15 of pulse
+       PULSES; every frame first drops beats up to a ``snap_sop``; a
+       ``snap_sop`` in the last pulse before the window is complete ends the
+       phase with STREAM_ERR.
+     - ``frame_edges``; covariance unit test; model tests
+   * - A gate that receives no snapshot in a frame (40-gate pulses,
+       WIN_START = 30) was loaded from the previous frame's sums or power-up
+       contents.
+     - high
+     - The written bits are kept through the process phase and a gate whose
+       bit is clear loads as all zeros, so it is flagged.
+     - ``window_gap`` (two frames, the first with full data); covariance unit
+       test
+   * - The first AHB access after a fabric reset was lost, because a reset
+       synchronizer kept the bridge in reset for two cycles after the bus
+       could already issue a transfer.
+     - high
+     - The bridge is reset directly by ``hresetn``, which AHB-Lite releases
+       synchronously to ``hclk``; its recovery and removal are timed.
+     - ``rst_fabric``; control unit test
+   * - Asserting ``rst_n`` during imaging could move a steering memory's
+       address or enable inside its hold window, corrupting stored vectors
+       without a flag, and zero-delay simulation cannot show it.
+     - medium
+     - Every memory input is registered in a flip-flop without an asynchronous
+       reset that takes its idle value synchronously, so a core reset never
+       moves a memory pin between clock edges and the steering memory keeps
+       its contents.
+     - ``rst_core`` (contents read back, next frame checked);
+       scripts/check_sram_inputs.py on the netlist
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The steering bus and the slot number travel east together, so every
+       lane sees the same word at the same local slot and a single capture
+       slot cannot give each lane its own pixel's vector.
+     - high
+     - Lane k captures word w at local slot STEER_SLOT[w] + k, and the steering
+       memory issues the six reads of a word on consecutive slots.
+     - ``workload``; sequencer unit test (steering alignment)
+   * - A lane read and the factorization unit's own access on one factor
+       memory in the same cycle give the lane a wrong word.
+     - medium
+     - The sequencer images only a finished bank and factors the other; an
+       assertion in the factorization unit fires if the two ever meet.
+     - factorization unit test (a lane read on the bank being loaded trips the
+       assertion); silent in every testbench run
+   * - The first full-size synthesis gave 251,000 cells and 3.66 mm2 of
+       standard cells against the plan's 105,000 cells and about 1.9 mm2, so
+       the outline at 56% utilization would exceed 7 mm2. The kit has no
+       full-adder cell, so each 24-bit product costs about 2,400 cells.
+     - high
+     - Three real products per complex product, one shared multiplier in the
+       reciprocal square root, factor operands re-read from memory instead of
+       register files, a 19-entry lane register file, one squarer a lane. The
+       planned size is corrected in the specification's budgets.
+     - trial synthesis runs (runs/)
