@@ -34,13 +34,13 @@ equiv_common = "verilog_design1_top: capon" "verilog_design2_top: capon" "libert
 equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in && \
 	gatesyn ref --top capon $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_COPY) \
 		> $(BUILD)/logs/equiv_ref.log 2>&1 && \
-	cp $(BUILD)/synth.v $(EQUIV_DIR)/rtl/in/capon.v && cp -r $(BUILD)/stages $(EQUIV_DIR)/rtl/in/stages && \
+	cp $(BUILD)/synth.v $(EQUIV_DIR)/rtl/in/capon.v && cp -r $(BUILD)/hints $(EQUIV_DIR)/rtl/in/hints && \
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/capon.v', 'in/ref.v.boxes']" \
-		$(equiv_common) "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" \
+		$(equiv_common) "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/hints']" \
 		> $(EQUIV_DIR)/rtl/job.yaml && \
 	cp $(BUILD)/synth_netlist_without_scan.v $(EQUIV_DIR)/layout/in/golden.v && \
 	cp $(basename $(1))_without_scan.v $(EQUIV_DIR)/layout/in/capon.v && \
-	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "constants: {scan_en: 0}" \
+	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "constants: {scan_en: 0}" \
 		> $(EQUIV_DIR)/layout/job.yaml && \
 	for proof in rtl layout; do \
 		( cd $(EQUIV_DIR)/$$proof && eqcheck --config job.yaml > log.txt 2>&1 ) \

@@ -50,3 +50,4 @@ report_cell_usage > $out/synth_cells.txt
 report_estimate -path_count 20 > $out/synth_estimate.txt
 report_checks -path_count 20 -format full > $out/synth_paths.txt
 write_netlist $out/synth.v
+write_hints $out/hints
