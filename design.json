@@ -39,13 +39,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=loads_min",
-      "+test=loads_full",
+      "+test=full_scale",
       "+test=stall",
-      "+test=frame_edges",
-      "+test=window_gap +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=edges +verilator+rand+reset+2 +verilator+seed+11",
       "+test=rst_core +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=rst_fabric",
       "+test=ahb_errors",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14 +hclk_phase_ns=11.7"

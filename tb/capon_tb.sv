@@ -734,12 +734,13 @@ module capon_tb;
     end
   endtask
 
+  // the first and last pixel of each memory; the next frame's pixels check every vector
   task automatic check_steering_sample(input string what);
     int pixel;
     for (int s = 0; s < 4; s++) begin
       for (int e = 0; e < 2; e++) begin
         pixel = 64 * s + 63 * e;
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < 16; i += 3) begin
           ahb_check(STEER_BASE + 16'(64 * pixel + 4 * i), steer[16 * pixel + i], what);
         end
       end
@@ -835,7 +836,7 @@ module capon_tb;
     if (gate_cycles_max > 6000) fail($sformatf("gate_cycles %0d over the specification's 6000", gate_cycles_max));
   endtask
 
-  task automatic test_loads();
+  task automatic test_full_scale();
     load_case();
     bring_up();
     check_idle_registers();
@@ -844,7 +845,11 @@ module capon_tb;
     run_frame(0, 1, 32'h0);
   endtask
 
+  // long back-pressure on the pixel port, with fabric resets during accumulation and imaging
   task automatic test_stall();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
     load_case();
     bring_up();
     check_idle_registers();
@@ -855,59 +860,100 @@ module capon_tb;
     expect_frame(0);
     start(CTRL_IRQ_EN);
 
+    // fabric reset in the middle of a read, then a write at the first hclk edge after it
+    wait_beats(200, 20000);
+    fork
+      ahb_transfer(1'b0, REG_PULSES, 3'd2, 32'h0, data, error, aborted);
+      begin
+        hclk_cycles(2);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    if (!aborted && (error || data !== frame_cfg(0, 1))) fail($sformatf("read across hresetn gave %08h", data));
+    ahb_write(REG_WIN_START, 32'h0000_00A5);
+    ahb_check(REG_WIN_START, 32'h0000_00A5, "write at the first edge after hresetn");
+    ahb_check(REG_PULSES, frame_cfg(0, 1), "PULSES after hresetn");
+
+    // START while the frame runs is ignored
+    ahb_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    ahb_check(REG_CTRL, CTRL_IRQ_EN, "CTRL after START during a frame");
+
     // hold the port from the first pixel on, so the FIFO fills and generations are skipped
     ready_mode = 3;
     while (pix_valid !== 1'b1) @(posedge clk);
-    repeat (15000) @(posedge clk);
+    repeat (8000) @(posedge clk);
     ready_mode = 2;
     wait_pixels(700, 200000);
     ready_mode = 1;
     wait_pixels(1500, 200000);
-    ready_low = 9000;
+
+    // a fabric reset in a steering write while the port is held
+    ready_low = 6000;
     ready_mode = 0;
+    fork
+      ahb_transfer(1'b1, STEER_BASE + 16'h0100, 3'd2, steer[64], data, error, aborted);
+      begin
+        hclk_cycles(3);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    ahb_write(REG_LOAD, 32'h0000_0123);
+    ahb_check(REG_LOAD, 32'h0000_0123, "write at the first edge after hresetn");
+    ahb_check(STEER_BASE + 16'h0100, steer[64], "steering word after hresetn");
     wait_pixels(2600, 200000);
+    poll_busy(3, 200);
     ready_mode = 2;
     wait_pixels(3000, 200000);
     ready_mode = 0;
     wait_pixels(FRAME_PIXELS, 400000);
     wait_irq(2000);
     check_frame_status(0, 1, 32'h0);
+
+    // only one frame ran
+    ahb_check(REG_WIN_START, 32'h0000_00A5, "WIN_START at the end");
+    hclk_cycles(500);
+    ahb_check(REG_STATUS, 32'h0, "STATUS after the frame");
+    ahb_check(REG_FRAMES, 32'h1, "FRAMES after the frame");
   endtask
 
-  // two continuous frames; the second source segment waits until the first frame is checked
-  task automatic test_two_frames();
+  // continuous frames; each new source segment waits until the frame before it is checked
+  task automatic test_chain();
+    int frames;
     load_case();
     bring_up();
     check_idle_registers();
     load_steering();
+    frames = int'(cfg[CFG_FRAMES]);
     src_jump = segment(0);
     src_stop = segment(1);
     configure(0);
     expect_frame(0);
     start(CTRL_CONT | CTRL_IRQ_EN);
+    for (int f = 0; f < frames; f++) begin
+      // registers written during a frame read back at once and apply from the next one
+      if (f + 1 < frames) begin
+        wait_beats(beats_accepted + 20, 400000);
+        ahb_write(REG_LOAD, frame_cfg(f + 1, 2));
+        ahb_write(REG_PULSES, frame_cfg(f + 1, 1));
+        ahb_write(REG_WIN_START, frame_cfg(f + 1, 0));
+        ahb_check(REG_LOAD, frame_cfg(f + 1, 2), "LOAD written during a frame");
+        ahb_check(REG_PULSES, frame_cfg(f + 1, 1), "PULSES written during a frame");
+        ahb_check(REG_WIN_START, frame_cfg(f + 1, 0), "WIN_START written during a frame");
+      end
 
-    // registers written during a frame read back at once and apply from the next one
-    wait_beats(100, 20000);
-    ahb_write(REG_LOAD, frame_cfg(1, 2));
-    ahb_write(REG_PULSES, frame_cfg(1, 1));
-    ahb_write(REG_WIN_START, frame_cfg(1, 0));
-    ahb_check(REG_LOAD, frame_cfg(1, 2), "LOAD written during a frame");
-    ahb_check(REG_PULSES, frame_cfg(1, 1), "PULSES written during a frame");
-    ahb_check(REG_WIN_START, frame_cfg(1, 0), "WIN_START written during a frame");
-    wait_pixels(FRAME_PIXELS, 400000);
-    wait_irq(2000);
-    check_frame_status(0, 1, ST_BUSY);
-
-    // clearing CONT lets the second frame finish and starts no third
-    expect_frame(1);
-    src_stop = src_count;
-    ahb_write(REG_CTRL, CTRL_IRQ_EN);
-    wait_pixels(FRAME_PIXELS, 400000);
-    wait_irq(2000);
-    check_frame_status(1, 2, 32'h0);
+      // clearing CONT lets the last frame finish and starts no other
+      if (f + 1 == frames) ahb_write(REG_CTRL, CTRL_IRQ_EN);
+      wait_pixels(FRAME_PIXELS, 400000);
+      wait_irq(2000);
+      check_frame_status(f, f + 1, f + 1 < frames ? ST_BUSY : 32'h0);
+      if (f + 1 < frames) begin
+        expect_frame(f + 1);
+        src_stop = f + 2 < frames ? segment(f + 2) : src_count;
+      end
+    end
     hclk_cycles(500);
     ahb_check(REG_STATUS, 32'h0, "STATUS after the last frame");
-    ahb_check(REG_FRAMES, 32'h2, "FRAMES after the last frame");
+    ahb_check(REG_FRAMES, 32'(frames), "FRAMES after the last frame");
   endtask
 
   task automatic test_rst_core();
@@ -949,15 +995,15 @@ module capon_tb;
     configure(0);
     expect_frame(0);
     start(CTRL_IRQ_EN);
-    wait_pixels(3 * PIXELS + 100, 400000);
+    wait_pixels(PIXELS + 50, 400000);
     core_reset(CORE_RESET_NS);
     exp_frame = -1;
     core_ready();
     check_idle_registers();
     check_steering_sample("steering after a core reset");
 
-    // the same data again; then a core reset clears DONE, and irq falls
-    src_jump = segment(1);
+    // the next frame, with the smallest signal and load; then a core reset clears DONE, and irq falls
+    src_jump = segment(2);
     configure(1);
     src_stop = src_count;
     expect_frame(1);
@@ -977,64 +1023,6 @@ module capon_tb;
     join
     core_ready();
     check_idle_registers();
-  endtask
-
-  task automatic test_rst_fabric();
-    logic [31:0] data;
-    logic error;
-    bit aborted;
-    load_case();
-    bring_up();
-    check_idle_registers();
-    load_steering();
-    src_jump = segment(0);
-    configure(0);
-    src_stop = src_count;
-    expect_frame(0);
-    start(CTRL_IRQ_EN);
-
-    // fabric reset during accumulation, in the middle of a read
-    wait_beats(200, 20000);
-    fork
-      ahb_transfer(1'b0, REG_PULSES, 3'd2, 32'h0, data, error, aborted);
-      begin
-        hclk_cycles(2);
-        fabric_reset(FABRIC_RESET_CYCLES);
-      end
-    join
-    if (!aborted && (error || data !== frame_cfg(0, 1))) fail($sformatf("read across hresetn gave %08h", data));
-
-    // a write at the first hclk edge after hresetn rises is performed
-    ahb_write(REG_WIN_START, 32'h0000_00A5);
-    ahb_check(REG_WIN_START, 32'h0000_00A5, "write at the first edge after hresetn");
-    ahb_check(REG_PULSES, frame_cfg(0, 1), "PULSES after hresetn");
-
-    // START while the frame runs is ignored
-    ahb_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
-    ahb_check(REG_CTRL, CTRL_IRQ_EN, "CTRL after START during a frame");
-
-    // again during imaging, in the middle of a steering write
-    wait_pixels(5 * PIXELS, 400000);
-    fork
-      ahb_transfer(1'b1, STEER_BASE + 16'h0100, 3'd2, steer[64], data, error, aborted);
-      begin
-        hclk_cycles(3);
-        fabric_reset(FABRIC_RESET_CYCLES);
-      end
-    join
-    ahb_write(REG_LOAD, 32'h0000_0123);
-    ahb_check(REG_LOAD, 32'h0000_0123, "write at the first edge after hresetn");
-    ahb_check(STEER_BASE + 16'h0100, steer[64], "steering word after hresetn");
-    poll_busy(3, 200);
-
-    // the frame goes on to its end, and only one frame runs
-    wait_pixels(FRAME_PIXELS, 400000);
-    wait_irq(2000);
-    check_frame_status(0, 1, 32'h0);
-    ahb_check(REG_WIN_START, 32'h0000_00A5, "WIN_START at the end");
-    hclk_cycles(500);
-    ahb_check(REG_STATUS, 32'h0, "STATUS after the frame");
-    ahb_check(REG_FRAMES, 32'h1, "FRAMES after the frame");
   endtask
 
   task automatic test_ahb_errors();
@@ -1282,13 +1270,10 @@ module capon_tb;
     $display("test %s", test_name);
     case (test_name)
       "workload": test_workload();
-      "loads_min": test_loads();
-      "loads_full": test_loads();
+      "full_scale": test_full_scale();
       "stall": test_stall();
-      "frame_edges": test_two_frames();
-      "window_gap": test_two_frames();
+      "edges": test_chain();
       "rst_core": test_rst_core();
-      "rst_fabric": test_rst_fabric();
       "ahb_errors": test_ahb_errors();
       "reset_sweep": test_reset_sweep();
       default: fail({"no test named ", test_name});

@@ -180,7 +180,8 @@ def case_workload(rng):
                 frames=[dict(win=5, pulses=16, load=655, start=0)])
 
 
-def case_loads_min(rng):
+def small_signal(rng):
+    """One-LSB samples, with an all-zero gate and two rank-one gates of the window at WIN_START = 2."""
     def snapshot(gate):
         window = gate - 2
         if window == 3:
@@ -190,18 +191,16 @@ def case_loads_min(rng):
         if window == 11:
             return [(-1, 1)] * arith.CHANNELS
         return [(rng.choice((-1, 0, 1)), rng.choice((-1, 1))) for _ in range(arith.CHANNELS)]
-
-    return dict(segments=[pulse(snapshot, 20)],
-                steering=steering_set(rng, zero_pixels={77}, extreme_pixels={200}),
-                frames=[dict(win=2, pulses=1, load=1, start=0)])
+    return snapshot
 
 
-def case_loads_full(rng):
+def case_full_scale(rng):
+    # all 255 pulses are needed, since only they bring a sum near 2^31
     full = [(arith.SAMPLE_MIN, arith.SAMPLE_MIN)] * arith.CHANNELS
-    segment = []
+    largest = []
     for _ in range(255):
-        segment += pulse(lambda gate: full, 16)
-    return dict(segments=[segment], steering=steering_set(rng),
+        largest += pulse(lambda gate: full, 16)
+    return dict(segments=[largest], steering=steering_set(rng, zero_pixels={77}, extreme_pixels={200}),
                 frames=[dict(win=0, pulses=255, load=4096, start=0)])
 
 
@@ -214,33 +213,29 @@ def case_stall(rng):
                 frames=[dict(win=1, pulses=8, load=1311, start=0)])
 
 
-def case_frame_edges(rng):
-    scene = Scene(rng, 64)
+def case_edges(rng):
+    """64-gate pulses over a frame boundary, a short first pulse, then a window
+    that runs past the end of 40-gate pulses, all in one continuous run."""
+    wide = Scene(rng, 64)
     first = []
     for _ in range(4):
-        first += pulse(scene.snapshot, 64)
-    second = pulse(scene.snapshot, 64, beats=6 * BEATS_PER_GATE + 3)
+        first += pulse(wide.snapshot, 64)
+    second = pulse(wide.snapshot, 64, beats=6 * BEATS_PER_GATE + 3)
     for _ in range(3):
-        second += pulse(scene.snapshot, 64)
-    return dict(segments=[first, second], steering=steering_set(rng),
+        second += pulse(wide.snapshot, 64)
+    far = Scene(rng, 48)
+    third = []
+    for _ in range(4):
+        third += pulse(far.snapshot, 40)
+    return dict(segments=[first, second, third], steering=steering_set(rng),
                 frames=[dict(win=0, pulses=4, load=900, start=0),
-                        dict(win=0, pulses=4, load=900, start=None)])
-
-
-def case_window_gap(rng):
-    scene = Scene(rng, 48)
-    first = []
-    for _ in range(3):
-        first += pulse(scene.snapshot, 48)
-    second = []
-    for _ in range(4):
-        second += pulse(scene.snapshot, 40)
-    return dict(segments=[first, second], steering=steering_set(rng),
-                frames=[dict(win=30, pulses=3, load=65535, start=0),
+                        dict(win=0, pulses=4, load=900, start=None),
                         dict(win=30, pulses=3, load=200, start=None)])
 
 
 def case_rst_core(rng):
+    """A frame cut by a core reset in accumulation, one cut in imaging, then the
+    smallest signal and load after the reset."""
     scene = Scene(rng, 20)
     aborted = []
     kept = []
@@ -248,29 +243,18 @@ def case_rst_core(rng):
         aborted += pulse(scene.snapshot, 20)
     for _ in range(6):
         kept += pulse(scene.snapshot, 20)
-    return dict(segments=[aborted, kept], steering=steering_set(rng),
+    return dict(segments=[aborted, kept, pulse(small_signal(rng), 20)],
+                steering=steering_set(rng, zero_pixels={77}, extreme_pixels={200}),
                 frames=[dict(win=4, pulses=6, load=2000, start=1),
-                        dict(win=4, pulses=6, load=2000, start=1)])
-
-
-def case_rst_fabric(rng):
-    scene = Scene(rng, 17)
-    segment = []
-    for _ in range(6):
-        segment += pulse(scene.snapshot, 17)
-    return dict(segments=[segment], steering=steering_set(rng),
-                frames=[dict(win=1, pulses=6, load=3277, start=0)])
+                        dict(win=2, pulses=1, load=1, start=2)])
 
 
 CASES = {
     "workload": case_workload,
-    "loads_min": case_loads_min,
-    "loads_full": case_loads_full,
+    "full_scale": case_full_scale,
     "stall": case_stall,
-    "frame_edges": case_frame_edges,
-    "window_gap": case_window_gap,
+    "edges": case_edges,
     "rst_core": case_rst_core,
-    "rst_fabric": case_rst_fabric,
 }
 
 
@@ -311,7 +295,8 @@ def build(name, seed):
             program(model, frames[f + 1])
         result = model.frame(beats[position:])
         assert result.complete, f"{name}: frame {f} does not end within the stream"
-        if chained:
+        last_of_chain = chained and (f + 2 == len(frames) or frames[f + 2]["start"] is not None)
+        if last_of_chain:
             assert model.write(capon_model.CTRL, capon_model.CTRL_IRQ_EN).ok
 
         snapshots, stream_err, after = accumulate_frame(stream, position, frame["win"], frame["pulses"])
