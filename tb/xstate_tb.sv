@@ -3,8 +3,8 @@ module xstate_tb;
   localparam real CLK_PERIOD_NS = 7.692;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real SKEW_NS = 1.0;
-  localparam int CORE_RESET_CYCLES = 4;
-  localparam int FABRIC_RESET_CYCLES = 2;
+  localparam real CORE_RESET_NS = 100.0;
+  localparam int FABRIC_RESET_CYCLES = 60;
 
   logic clk;
   logic hclk;
@@ -153,8 +153,9 @@ module xstate_tb;
         repeat (2) @(posedge clk);
         #(SKEW_NS);
         core_checked = 1'b1;
-        repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
-        #(CLK_PERIOD_NS / 4.0);
+      end
+      begin
+        #(CORE_RESET_NS);
         rst_n = 1'b1;
       end
       begin
