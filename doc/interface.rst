@@ -340,9 +340,9 @@ slot, so it is never refused or delayed by more than the bound in the
 wait-state table.
 
 A write is in the memory before its OKAY response, and a later read returns
-the new value. A pixel reads its vector in the 136 core cycles before its
-generation starts, so every generation that starts 136 core cycles or more
-after the OKAY of a write uses the new element. A pixel whose vector is being
+the new value. A pixel reads its vector between 16 core cycles before its
+generation starts and 56 core cycles after, so every generation that starts 16
+core cycles or more after the OKAY of a write uses the new element. A pixel whose vector is being
 rewritten while it is read can combine old and new elements, so vectors
 should be changed between frames, or the image of those pixels taken as mixed
 for one frame.

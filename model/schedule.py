@@ -10,6 +10,9 @@ SLOTS = 136
 SPAN_LIMIT = 2 * SLOTS
 STEER_WORDS = 8
 STEER_SPACING = 8
+LANE_LIMIT = 8
+HOLDS = 2
+REGS_LIMIT = 19
 DEFAULT_LAT = 4
 RSQ_SPACING = 2
 TABLE = 256
@@ -47,23 +50,63 @@ def steering_element(op):
     return op[1]
 
 
-def build(lat):
+def steering_layout(first, spacing):
+    """Word 0 is read in the last slots of the period before its generation,
+    the others in the generation's own period."""
+    return [SLOTS - STEER_SPACING] + [first + spacing * (w - 1) for w in range(1, STEER_WORDS)]
+
+
+def steer_ahead(steer):
+    return [1 if w == 0 else 0 for w in range(len(steer))]
+
+
+def capture_time(steer, w, k):
+    """Time of lane k's capture of word w, counted from its generation's slot 0."""
+    return steer[w] + k - (SLOTS if steer_ahead(steer)[w] else 0)
+
+
+def overwrite_time(steer, w, k):
+    """Time at which lane k loads the next word into the hold register of word w."""
+    later = w + HOLDS
+    if later < len(steer):
+        return capture_time(steer, later, k)
+    return capture_time(steer, later - len(steer), k) + SLOTS
+
+
+def windows(steer):
+    """Times at which the first uses of word w may lie in every lane."""
+    spans = []
+    for w in range(len(steer)):
+        low = max(capture_time(steer, w, k) + 1 for k in range(LANE_LIMIT))
+        high = min(overwrite_time(steer, w, k) for k in range(LANE_LIMIT))
+        spans.append((low, min(high, SLOTS - 1)))
+    return spans
+
+
+def build(lat, steer):
     ops = operations()
     successors = {op: [] for op in ops}
     for op in ops:
         for pred in predecessors(op):
             successors[pred].append(op)
 
+    window = {}
+    spans = windows(steer)
+    for op in ops:
+        if is_first(op):
+            window[op] = spans[steering_element(op) // 2]
+
     height = {}
     for op in reversed(ops):
         height[op] = max((height[s] + lat for s in successors[op]), default=0)
     depth = {}
     for op in ops:
-        depth[op] = max((depth[p] + lat for p in predecessors(op)), default=0)
+        depth[op] = max([depth[p] + lat for p in predecessors(op)] + [window.get(op, (0, 0))[0]])
 
-    # backward list scheduling from the sink rsq(15): at each time take the
-    # ready op that lies deepest, so the ops nearest the source keep the
-    # early slots that the previous generation's tail leaves free
+    # backward list scheduling from the sink rsq(15): at each time take a
+    # ready first use whose window closes soonest, else the ready op that
+    # lies deepest, so the ops nearest the source keep the early slots that
+    # the previous generation's tail leaves free
     tie_breaks = [
         lambda op: 0,
         lambda op: op[1],
@@ -73,13 +116,13 @@ def build(lat):
     ]
     for last in range(height[ops[0]], SPAN_LIMIT):
         for tie in tie_breaks:
-            times = backward(ops, successors, depth, lat, last, tie)
+            times = backward(ops, successors, depth, window, lat, last, tie)
             if times is not None:
                 return times
     raise ScheduleError(f"no schedule within {SPAN_LIMIT} cycles for LAT {lat}")
 
 
-def backward(ops, successors, depth, lat, last, tie):
+def backward(ops, successors, depth, window, lat, last, tie):
     # the source rsq(0) opens the generation in slot 0
     source = ops[0]
     times = {source: 0}
@@ -97,12 +140,17 @@ def backward(ops, successors, depth, lat, last, tie):
         ready = [
             op for op in remaining
             if depth[op] <= t
+            and t <= window.get(op, (0, SPAN_LIMIT))[1]
             and not (op[0] == "rsq" and near_rsq)
             and all(s in times and times[s] - lat >= t for s in successors[op])
         ]
         if not ready:
             continue
-        op = max(ready, key=lambda o: (depth[o], tie(o)))
+        bound = [op for op in ready if op in window]
+        if bound:
+            op = max(bound, key=lambda o: (window[o][0], depth[o], tie(o)))
+        else:
+            op = max(ready, key=lambda o: (depth[o], tie(o)))
         times[op] = t
         used[t % SLOTS] = True
         if op[0] == "rsq":
@@ -149,18 +197,24 @@ def register_map(times, lat):
     return second
 
 
-def steering_slots(times):
-    slots = []
-    earliest = 0
-    for w in range(STEER_WORDS):
-        uses = [
-            times[op] for op in times
-            if is_first(op) and steering_element(op) in (2 * w, 2 * w + 1)
-        ]
-        start = max(max(uses) + 1, earliest)
-        slots.append(start)
-        earliest = start + STEER_SPACING
-    return slots
+def search(lat):
+    """First layout of the steering reads, in order of the first word's slot
+    and the spacing, for which a schedule meets every check."""
+    failures = []
+    for spacing in range(STEER_SPACING, 2 * STEER_SPACING):
+        for first in range(0, SLOTS):
+            steer = steering_layout(first, spacing)
+            if steer[-1] + STEER_SPACING > steer[0]:
+                break
+            try:
+                times = build(lat, steer)
+                second = register_map(times, lat)
+                check(times, steer, second, lat)
+            except ScheduleError as error:
+                failures.append(f"steering slots {steer}: {str(error).splitlines()[0]}")
+                continue
+            return times, steer, second
+    raise ScheduleError("no steering layout gives a schedule:\n" + "\n".join(failures[-5:]))
 
 
 def check(times, steer, second, lat):
@@ -195,20 +249,36 @@ def check(times, steer, second, lat):
 
     for op, t in times.items():
         if is_first(op) and t >= SLOTS:
-            errors.append(f"{op} reads the staging register but is late (time {t})")
+            errors.append(f"{op} reads a hold register but is late (time {t})")
 
     if len(steer) != STEER_WORDS:
         errors.append(f"{len(steer)} steering slots, {STEER_WORDS} expected")
     for w, start in enumerate(steer):
-        if start + STEER_SPACING - 1 > SLOTS - 1:
-            errors.append(f"steering word {w} loads past the period (slot {start})")
-        for op, t in times.items():
-            if is_first(op) and steering_element(op) // 2 == w and t >= start:
-                errors.append(f"steering word {w} at slot {start} overwrites {op} at {t}")
+        if not 0 <= start <= SLOTS - LANE_LIMIT:
+            errors.append(f"steering word {w} at slot {start}: lane {LANE_LIMIT - 1} would read past the period")
     for a in range(len(steer)):
         for b in range(a + 1, len(steer)):
-            if abs(steer[a] - steer[b]) < STEER_SPACING:
+            gap = abs(steer[a] - steer[b])
+            if min(gap, SLOTS - gap) < STEER_SPACING:
                 errors.append(f"steering slots {a} and {b} are closer than {STEER_SPACING}")
+
+    # every lane: a word is in its hold register before its first uses, and
+    # the next word for that register arrives only after both
+    uses = {}
+    for op, t in times.items():
+        if is_first(op):
+            uses.setdefault(steering_element(op) // 2, []).append((op, t))
+    for w in range(len(steer)):
+        if len(uses.get(w, [])) != 2:
+            errors.append(f"steering word {w} has {len(uses.get(w, []))} first uses, 2 expected")
+        for k in range(LANE_LIMIT):
+            loaded = capture_time(steer, w, k)
+            replaced = overwrite_time(steer, w, k)
+            for op, t in uses.get(w, []):
+                if t <= loaded:
+                    errors.append(f"lane {k}: {op} at {t} comes before word {w} is loaded at {loaded}")
+                if t > replaced:
+                    errors.append(f"lane {k}: {op} at {t} comes after the hold register of word {w} is reloaded at {replaced}")
 
     for e in range(SIZE):
         errors += shared_conflicts(times, lat, e, 2 * SLOTS)
@@ -216,6 +286,8 @@ def check(times, steer, second, lat):
             errors += shared_conflicts(times, lat, e, SLOTS)
     if sorted(set(second)) != sorted(second):
         errors.append(f"register map {second} gives two entries one register")
+    if max(second) + 1 > REGS_LIMIT:
+        errors.append(f"{max(second) + 1} register-file entries, at most {REGS_LIMIT}")
 
     if errors:
         raise ScheduleError("\n".join(errors))
@@ -275,6 +347,7 @@ def package(times, steer, second, lat):
     text += "  localparam logic [7:0] FAC_SLOT_L [16][16] = '{\n" + ",\n".join(lines) + "\n  };\n\n"
     text += array("FAC_SLOT_R", 8, fac_r) + "\n"
     text += array("STEER_SLOT", 8, steer) + "\n"
+    text += array("STEER_AHEAD", 1, steer_ahead(steer)) + "\n"
     text += array("ENTRY_SECOND", 5, second)
     text += "\nendpackage\n"
     return text
@@ -289,13 +362,17 @@ def main(argv=None):
     parser.add_argument("--output", type=Path,
                         default=Path(__file__).resolve().parent.parent / "rtl" / "capon_sched_pkg.sv")
     parser.add_argument("--no-write", action="store_true", help="check and print only")
+    parser.add_argument("--move-steer", metavar="WORD,SLOTS",
+                        help="check with one steering slot moved, which must fail")
     args = parser.parse_args(argv)
 
     check_lat = args.check_lat if args.check_lat is not None else args.lat
     try:
-        times = build(args.lat)
-        steer = steering_slots(times)
-        second = register_map(times, args.lat)
+        times, steer, second = search(args.lat)
+        if args.move_steer:
+            word, delta = (int(x) for x in args.move_steer.split(","))
+            steer = list(steer)
+            steer[word] += delta
         check(times, steer, second, check_lat)
     except ScheduleError as error:
         print(f"schedule check failed:\n{error}", file=sys.stderr)

@@ -34,7 +34,7 @@ module capon #(
 );
 
   localparam int ACC_LANES  = 4;
-  localparam int FIFO_DEPTH = 32;
+  localparam int FIFO_DEPTH = 2 * LANES + 4;
 
   // scan chains are stitched in the layout flow
   assign scan_out = 8'd0;

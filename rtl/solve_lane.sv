@@ -132,36 +132,37 @@ module solve_lane
     end
   end
 
-  // steering staging register, one clock gate per word
-  logic [31:0] stage [SIZE];
-  logic        capture;
+  // steering hold registers
+  // Each word is captured a few slots before its two first uses, and even
+  // words alternate with odd ones between the two registers.
+  logic [63:0]      hold [2];
+  logic             capture;
   logic [WORDS-1:0] capture_word;
+  logic [1:0]       capture_hold;
 
   always_comb begin
+    capture_hold = 2'b00;
     for (int w = 0; w < WORDS; w++) begin
       capture_word[w] = sb_run_out & (sb_slot_out == 8'(STEER_SLOT[w] + LANE));
+      capture_hold[w % 2] = capture_hold[w % 2] | capture_word[w];
     end
   end
 
-  assign capture = |capture_word;
+  assign capture = |capture_hold;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_stage
-    logic        word_clk;
-    logic [63:0] word;
+  for (genvar h = 0; h < 2; h++) begin : g_hold
+    logic hold_clk;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (capture_word[w]),
+      .enable     (capture_hold[h]),
       .test_enable(scan_en),
-      .gated_clk  (word_clk)
+      .gated_clk  (hold_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      word <= sb_stv_out;
+    always_ff @(posedge hold_clk) begin
+      hold[h] <= sb_stv_out;
     end
-
-    assign stage[2 * w]     = word[31:0];
-    assign stage[2 * w + 1] = word[63:32];
   end
 
   // register file read
@@ -189,7 +190,7 @@ module solve_lane
   logic signed [24:0] f_re;
   logic signed [24:0] f_im;
 
-  assign staged    = stage[op_row];
+  assign staged    = op_row[0] ? hold[op_row[1]][63:32] : hold[op_row[1]][31:0];
   assign staged_re = 28'(signed'(staged[15:0]));
   assign staged_im = 28'(signed'(staged[31:16]));
 

@@ -24,6 +24,9 @@ module steer_mem
   localparam int LATENCY  = 3;
 
   logic        steer_hit;
+  logic        steer_ahead;
+  logic [7:0]  own_base;
+  logic        own_run;
   logic [2:0]  steer_word;
   logic [3:0]  steer_lane;
   logic [8:0]  steer_pixel;
@@ -47,20 +50,35 @@ module steer_mem
   // steering slot decode
   // Word w of the next generation is read for lane k in slot STEER_SLOT[w] + k.
   always_comb begin
-    steer_hit  = 1'b0;
-    steer_word = 3'd0;
-    steer_lane = 4'd0;
+    steer_hit   = 1'b0;
+    steer_ahead = 1'b0;
+    steer_word  = 3'd0;
+    steer_lane  = 4'd0;
     for (int w = 0; w < WORDS; w++) begin
       if (stv_slot >= 8'(STEER_SLOT[w]) && stv_slot < 8'(STEER_SLOT[w] + LANES)) begin
-        steer_hit  = 1'b1;
+        steer_hit   = 1'b1;
+        steer_ahead = STEER_AHEAD[w];
         steer_word = 3'(w);
         steer_lane = 4'(stv_slot - 8'(STEER_SLOT[w]));
       end
     end
   end
 
-  assign steer_pixel = {1'b0, next_base} + {5'd0, steer_lane};
-  assign steer_read  = stv_run & steer_hit & ~steer_pixel[8];
+  // Words read ahead serve the next generation to start, the others the
+  // generation of this period, whose base and run flag are taken at the
+  // period's last slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_base <= 8'd0;
+      own_run  <= 1'b0;
+    end else if (stv_slot == 8'(SLOTS - 1)) begin
+      own_base <= next_base;
+      own_run  <= stv_run;
+    end
+  end
+
+  assign steer_pixel = {1'b0, steer_ahead ? next_base : own_base} + {5'd0, steer_lane};
+  assign steer_read  = (steer_ahead ? stv_run : own_run) & steer_hit & ~steer_pixel[8];
 
   // host access in any slot without a steering read
   assign host_go = stv_req & ~host_busy & ~steer_read;

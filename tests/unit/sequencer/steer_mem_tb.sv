@@ -106,21 +106,38 @@ module steer_mem_tb;
   logic       run_pipe [3];
   logic [7:0] slot_pipe [3];
   logic [7:0] base_pipe [3];
+  logic [7:0] own_pipe [3];
+  logic       own_run_pipe [3];
+  logic [7:0] own_base = 8'd0;
+  logic       own_run = 1'b0;
+
+  // words not read ahead serve the generation of their own period
   always @(posedge clk) begin
-    run_pipe[0]  <= stv_run;
-    slot_pipe[0] <= stv_slot;
-    base_pipe[0] <= next_base;
+    if (int'(stv_slot) == SLOTS - 1) begin
+      own_base <= next_base;
+      own_run  <= stv_run;
+    end
+  end
+
+  always @(posedge clk) begin
+    run_pipe[0]     <= stv_run;
+    slot_pipe[0]    <= stv_slot;
+    base_pipe[0]    <= next_base;
+    own_pipe[0]     <= own_base;
+    own_run_pipe[0] <= own_run;
     for (int i = 1; i < 3; i++) begin
-      run_pipe[i]  <= run_pipe[i-1];
-      slot_pipe[i] <= slot_pipe[i-1];
-      base_pipe[i] <= base_pipe[i-1];
+      run_pipe[i]     <= run_pipe[i-1];
+      slot_pipe[i]    <= slot_pipe[i-1];
+      base_pipe[i]    <= base_pipe[i-1];
+      own_pipe[i]     <= own_pipe[i-1];
+      own_run_pipe[i] <= own_run_pipe[i-1];
     end
     if (run_pipe[2]) begin
       for (int w = 0; w < 8; w++) begin
         for (int k = 0; k < LANES; k++) begin
           int pixel;
-          pixel = int'(base_pipe[2]) + k;
-          if (int'(slot_pipe[2]) == STEER_SLOT[w] + k && pixel < PIXELS) begin
+          pixel = (STEER_AHEAD[w] ? int'(base_pipe[2]) : int'(own_pipe[2])) + k;
+          if (int'(slot_pipe[2]) == STEER_SLOT[w] + k && pixel < PIXELS && (STEER_AHEAD[w] || own_run_pipe[2])) begin
             steer_checks++;
             if (sb_stv != {image[pixel * ELEMENTS + 2 * w + 1], image[pixel * ELEMENTS + 2 * w]}) begin
               fail($sformatf("slot %0d: word %0d of pixel %0d is %h", slot_pipe[2], w, pixel, sb_stv));

@@ -10,9 +10,9 @@ LANE_RTL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v \
 CHECK = grep -qx "BENCH PASS" $(1) && ! grep -qE "BENCH FAIL|Assertion|%Error" $(1)
 REFUSE = grep -q "BENCH FAIL" $(1) && ! grep -qx "BENCH PASS" $(1)
 
-.PHONY: all vectors fresh bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
+.PHONY: all vectors fresh schedule bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
 
-all: fresh bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
+all: fresh schedule bounds recip lane6 lane7 lane8 pix_out32 pix_out16 pix_out20 bad
 
 vectors:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py
@@ -22,6 +22,13 @@ vectors:
 fresh:
 	cd $(ROOT) && python3 tests/unit/solver/gen_vectors.py --out $(BUILD)/cases > /dev/null
 	diff -r -q $(BUILD)/cases $(ROOT)/tests/cases/solver
+
+# the schedule meets every check, and steering reads moved so that lane 7
+# loads a word too late or lane 0 reloads a hold register too early must fail
+schedule:
+	cd $(ROOT) && python3 model/schedule.py --no-write
+	cd $(ROOT) && ! python3 model/schedule.py --no-write --move-steer 7,24
+	cd $(ROOT) && ! python3 model/schedule.py --no-write --move-steer 0,-65
 
 # the reciprocal's 29-bit Z and U hold every case, and 28 bits must not
 bounds:

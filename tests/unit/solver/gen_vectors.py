@@ -103,9 +103,7 @@ def main():
     rng = random.Random(SEED)
     write(out, "recip.hex", recip_cases(rng))
 
-    times = schedule.build(schedule.DEFAULT_LAT)
-    steer = schedule.steering_slots(times)
-    second = schedule.register_map(times, schedule.DEFAULT_LAT)
+    times, steer, second = schedule.search(schedule.DEFAULT_LAT)
     schedule.check(times, steer, second, schedule.DEFAULT_LAT)
     package = (ROOT / "rtl" / "capon_sched_pkg.sv").read_text()
     if package != schedule.package(times, steer, second, schedule.DEFAULT_LAT):

@@ -105,15 +105,17 @@ module solve_lane_tb;
   function automatic logic [63:0] stv_word(input int s);
     logic [63:0] word;
     int pixel;
+    int gen;
     word = {$urandom, $urandom};
-    if (next_gen < GENS) begin
-      for (int w = 0; w < WORDS; w++) begin
-        for (int k = 0; k < LANES; k++) begin
-          if (s == STEER_SLOT[w] + k) begin
-            pixel = plan_base[next_gen] + k;
-            if (pixel < PIXELS) begin
-              word = {steer[pixel * SIZE + 2 * w + 1], steer[pixel * SIZE + 2 * w]};
-            end
+    for (int w = 0; w < WORDS; w++) begin
+      // a word read ahead serves the next generation to start, the others
+      // the generation of this period
+      gen = STEER_AHEAD[w] ? next_gen : cur_gen;
+      for (int k = 0; k < LANES; k++) begin
+        if (s == STEER_SLOT[w] + k && gen >= 0 && gen < GENS) begin
+          pixel = plan_base[gen] + k;
+          if (pixel < PIXELS) begin
+            word = {steer[pixel * SIZE + 2 * w + 1], steer[pixel * SIZE + 2 * w]};
           end
         end
       end
