@@ -1241,7 +1241,11 @@ module capon_tb;
         begin
           fabric_reset(FABRIC_RESET_CYCLES);
           ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
-          if (!error) fail($sformatf("first access after hresetn got OKAY with the core %s", k == 0 ? "in reset" : "just out of it"));
+          if (!error) begin
+            fail($sformatf("first access after hresetn got OKAY with the core %s (rst_n rose %.1f ns before hresetn, address phase %.1f ns after hresetn)",
+                           k == 0 ? "in reset" : "out of it for less than 80 ns", fabric_release_time - core_release_time,
+                           ahb_address_time - fabric_release_time));
+          end
         end
         begin
           #(1000.0);
