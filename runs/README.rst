@@ -56,6 +56,34 @@ every SRAM figure rests on the kit's Liberty views.
      - not run
      - 3.70
 
+   * - `Clean CI build <clean_build.rst>`_, placement
+     - 171,694
+     - placement
+     - +0.616
+     - 0
+     - -0.004
+     - not run
+     - not run
+     - 2.81
+   * - `Clean CI build <clean_build.rst>`_, clock tree
+     - 171,694
+     - clock tree
+     - +0.320
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 2.90
+   * - `Clean CI build <clean_build.rst>`_, global route
+     - 171,694
+     - global route
+     - +0.325
+     - 0
+     - -0.125
+     - 1,104 on 889 edges
+     - not run
+     - 2.90
+
 The placed layout of the first full-size placement:
 
 .. image:: capon_placed.png
