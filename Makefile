@@ -78,4 +78,4 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run $(SIGNOFF)
 
 ci: $(BUILD)/$(LAST_STAGE).odb
-	$(MAKE) slack early check equiv
+	$(MAKE) -k slack early check equiv
