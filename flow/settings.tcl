@@ -1,7 +1,6 @@
 # design
 set design capon
 set site CoreSite
-set stdcell_masters {sg13g2_*}
 set cov_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set fac_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set stv_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -38,7 +37,6 @@ set scan_flop_map {
 }
 set lockup_master sg13g2_dllrq_1
 set tie_high {sg13g2_tiehi L_HI}
-set tie_low {sg13g2_tielo L_LO}
 set scan_bin_width 60.0
 
 # placement
@@ -50,7 +48,6 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_max_skew 0.15
 
 # timing repair
 set setup_margin 0.05

@@ -68,3 +68,11 @@ Not run
 
 Detailed routing, extraction, sign-off timing and the bench were not part of this run. The hold
 misses at global route are the pixel outputs, which no repair after global routing pads yet.
+
+SRAM clocks
+-----------
+
+The tree builder puts the SRAM clock pins on branches of their own. At the slow corner they
+arrive 1.61 to 2.20 ns after the clock port, 0.28 to 0.87 ns before the registers' mean of
+2.48 ns, so the plan's 0.7 ns lead is met on average but not on every SRAM. The SRAM read paths
+are the tightest after the tree (+0.354 ns on a covariance SRAM in the previous run).
