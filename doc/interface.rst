@@ -427,9 +427,10 @@ Both resets
 
 With both resets asserted, in any order and with any overlap, the block ends in
 its power-on state except for the steering memory. A steering write in progress
-holds its old or its new value. The first access after hresetn rises gets ERROR
-if the core is still in reset or left it less than 80 ns before, and is
-performed normally otherwise.
+holds its old or its new value. The first access after hresetn rises follows
+the rules of each reset alone: it gets ERROR if the core is still in reset at
+its address phase, either response if its address phase is less than 80 ns
+after rst_n rose, and is performed normally otherwise.
 
 Concurrent requests
 -------------------

@@ -1235,16 +1235,19 @@ module capon_tb;
       ahb_write(STEER_BASE + 16'(4 * (k % 64)), 32'hA000_0000 | 32'(k % 64));
     end
 
-    // the other order: the core still in reset, or out of it for less than 80 ns, when hresetn rises
+    // the other order: the core still in reset (ERROR), or out of it for less than 80 ns (either response), when hresetn rises
     for (int k = 0; k < 2; k++) begin
       fork
         begin
           fabric_reset(FABRIC_RESET_CYCLES);
           ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
-          if (!error) begin
-            fail($sformatf("first access after hresetn got OKAY with the core %s (rst_n rose %.1f ns before hresetn, address phase %.1f ns after hresetn)",
-                           k == 0 ? "in reset" : "out of it for less than 80 ns", fabric_release_time - core_release_time,
+          if (k == 0 && !error) begin
+            fail($sformatf("first access after hresetn got OKAY with the core in reset (address phase %.1f ns after hresetn)",
                            ahb_address_time - fabric_release_time));
+          end
+          if (k == 1 && !error && data !== ID_VALUE) begin
+            fail($sformatf("first access after hresetn, %.1f ns after rst_n rose, got OKAY with %08h",
+                           ahb_address_time - core_release_time, data));
           end
         end
         begin
