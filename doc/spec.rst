@@ -314,7 +314,8 @@ Memories
      - RM_IHPSG13_1P_256x48_c2_bm_bist
      - 2
      - gate g in memory g mod 2: the factor at addresses 0 to 135 in slot
-       order, the loaded off-diagonal input at 136 + c
+       order, the loaded off-diagonal input at 136 + c; the loaded diagonal
+       A(j, j) waits in the slot of r(j) until r(j) overwrites it
    * - steering
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 4
@@ -427,3 +428,68 @@ stitched by location after the first global placement. The fabric-domain
 flip-flops head chain 7 and pass to the core flip-flops through a lockup latch
 (sg13g2_dllrq_1). No chain ends on the first stage of a synchronizer. Every
 solver lane and every accumulator lane has its own clock gate.
+
+Budgets
+-------
+
+The first full-size synthesis gave 251,000 cells against the plan's estimate of
+105,000. The kit has no full-adder cell, so a 24 x 28 product costs about 2,400
+cells, and the plan's figure of 12,000 cells a lane cannot hold the three
+products, the squarer and the register file that a lane needs. The planned size
+is therefore corrected to the figures below, measured at synthesis of the
+slow corner with every register kept (commit 4ae2742). LANES stays at 6,
+because fewer lanes miss the imaging time (5 lanes: 7,072 cycles a gate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - standard-cell area (um2)
+   * - solver lanes (6)
+     - 127,531
+     - 1,772,600
+   * - snap_in
+     - 18,776
+     - 226,775
+   * - chol_unit with rsqrt_unit
+     - 14,336
+     - 178,591
+   * - load_unit
+     - 2,591
+     - 38,237
+   * - accumulator lanes (4)
+     - 2,567
+     - 67,643
+   * - steer_mem
+     - 2,047
+     - 54,757
+   * - pix_out
+     - 1,751
+     - 50,272
+   * - frame_seq, csr, ahb_bridge, reset_ctrl
+     - 2,071
+     - 37,007
+   * - total
+     - 171,694
+     - 2,425,882
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - imaging time
+     - 136 * ceil(256 / 6) = 5,848 cycles a gate, against 6,000
+   * - load and factorization of a gate
+     - 1,818 cycles with a full-rate load, at most 1,905 with gaps, against
+       2,000
+   * - diagonal sum to r(j)
+     - 15 cycles, 16 registers with both ends, against 17
+   * - solver schedule
+     - LAT 4, a generation spans 164 cycles, 2 x LANES pixels in flight
+   * - output FIFO
+     - 2 x LANES + 4 = 16 entries
+   * - outline
+     - 2.43 mm2 of cells at 56% over the core less the SRAMs and their
+       10 um halos gives a die of 5328.5 x 1217.2 um (6.49 mm2, aspect 4.4)
