@@ -1,0 +1,68 @@
+include tools/scan.mk
+
+CHECK_DEF ?= build/flow/final.def
+CHECK_NETLIST ?= build/flow/final.v
+CHECK_SYNTH ?= build/flow/synth.v
+# extracted for a routed layout, estimated before routing
+CHECK_PARASITICS ?= extracted
+CHECK_THREADS ?= 2
+CHECK_DIR = build/checks/$(basename $(notdir $(CHECK_DEF)))
+
+.PHONY: own-checks clock-slew clock-skew hold-buffers utilization outline scan-shift
+
+# two sessions of two threads at a time
+own-checks:
+	$(MAKE) -k -j2 clock-slew clock-skew hold-buffers utilization outline scan-shift
+
+# clock tables, one for each mode and corner
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow typ fast
+spef_of = $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_DIR)/parasitics/$(1).spef,$(if $(filter estimated,$(CHECK_PARASITICS)),,$(error CHECK_PARASITICS is extracted or estimated)))
+
+$(CHECK_DIR)/parasitics/%.spef: $(CHECK_DEF) scripts/extract.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$< CHECK_CORNER=$* CHECK_SPEF=$@.part \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/extract.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -5 $(@D)/$*.log; exit 1; }
+	mv $@.part $@
+
+define clock_table
+$(CHECK_DIR)/clock/$(1)_$(2).tsv: $(CHECK_DEF) scripts/clock_tree.tcl constraints/capon_$(1).sdc $(call spef_of,$(2))
+	mkdir -p $$(@D)
+	CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/capon_$(1).sdc \
+		CHECK_SPEF=$(call spef_of,$(2)) CHECK_TABLE=$$@.part \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+		|| { tail -5 $$(@D)/$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_table,$(mode),$(corner)))))
+
+CLOCK_TABLES = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock/$(mode)_$(corner).tsv))
+FUNC_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock/func_$(corner).tsv)
+
+# the specification's 0.75 ns on clock nets, at every pin of both trees
+clock-slew: $(CLOCK_TABLES)
+	python3 scripts/check_clock_slew.py $^ --limit 0.75 --sdc constraints/capon_func.sdc constraints/capon_shift.sdc
+
+# 0.9 ns keeps every SRAM read path within its budget even where its read register is the earliest one
+clock-skew: $(FUNC_TABLES)
+	python3 scripts/check_clock_skew.py $^ --limit 0.9
+
+hold-buffers:
+	python3 scripts/check_area.py hold-buffers --def $(CHECK_DEF) --limit 0.02
+
+utilization:
+	python3 scripts/check_area.py utilization --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --target 0.56 --tolerance 0.01
+
+outline:
+	python3 scripts/check_area.py outline --def $(CHECK_DEF) --aspect-min 3.5 --aspect-max 4.5
+
+# scan shift through every chain of the netlist, in the order that the layout stitched
+$(CHECK_DIR)/scan/chains.txt: $(CHECK_DEF) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --def $< --output $@.part --order $(@D)/order.txt
+	mv $@.part $@
+
+# the netlist is no prerequisite, so that a check never starts a layout stage
+scan-shift: $(CHECK_DIR)/scan/chains.txt tb/scan/scan_tb.sv
+	$(call scan_shift,$(CHECK_NETLIST),$<,$(CHECK_DIR)/scan/shift.log)
