@@ -1,0 +1,215 @@
+Project sign-off checks
+=======================
+
+The sign-off command judges function, logic, timing, the layout and the decks.
+The specification's targets that it does not measure are held by the
+project's own checks, which read the final layout (``build/flow/final.def``),
+its netlist (``build/flow/final.v``) and the synthesized netlist.
+``make own-checks`` runs them all and fails when any one fails, and
+``make signoff`` runs it after the sign-off command. Each check is also a make
+target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - script
+   * - ``clock-slew``
+     - slew at every pin of both clock trees, in both modes at the slow,
+       typical and fast corners
+     - 0.75 ns
+     - clock_tree.tcl, check_clock_slew.py
+   * - ``clock-skew``
+     - spread of the clock arrival over the registers of each clock, and over
+       the SRAM clock pins, in the functional mode at each corner
+     - 0.9 ns over the registers
+     - clock_tree.tcl, check_clock_skew.py
+   * - ``hold-buffers``
+     - area of the cells that hold repair inserted, as a share of the
+       standard-cell area
+     - under 2%
+     - check_area.py
+   * - ``utilization``
+     - standard-cell area over the core less the SRAMs and their halos, at
+       synthesis and as placed
+     - 56% within one point at synthesis
+     - check_area.py
+   * - ``outline``
+     - die width, height, area and aspect ratio
+     - aspect 3.5 to 4.5
+     - check_area.py
+   * - ``scan-shift``
+     - a shift through each of the eight chains of the netlist
+     - every chain delivers its input after exactly its length
+     - scan_chains.py, tb/scan/scan_tb.sv
+
+The make variables ``CHECK_DEF``, ``CHECK_NETLIST``, ``CHECK_SYNTH`` and
+``CHECK_PARASITICS`` point the checks at another stage. A layout before
+detailed routing is checked with placement estimates, for example::
+
+   make own-checks CHECK_DEF=build/flow/grt.def CHECK_NETLIST=NETLIST.v CHECK_PARASITICS=estimated
+
+The DEF and the netlist must come from the same database, because the scan
+check takes the chain order from the one and simulates the other. Results go
+to ``build/checks/STAGE/``. The clock tables take about a minute a mode and
+corner, and own-checks runs two at a time with two threads each.
+
+Clock tables
+------------
+
+``clock_tree.tcl`` loads the layout in OpenROAD with one corner's Liberty (the
+slow, typical and fast views of the standard cells and SRAMs), reads the
+constraints of one mode, propagates the clocks and walks each clock from its
+source port. Every load pin on a clock net is followed through the cell if one
+of its outputs carries the clock (buffers, clock gates and muxes), and ends the
+walk otherwise (flop, lockup latch and SRAM clock pins). Clock-gate enables and
+any other data use of a clock are not part of the tree. The table lists every
+pin of the walk with its worst slew and, for register and SRAM clock pins, the
+rising-edge arrival midway between the early and late figure, which takes the
+OCV derates out. A table fails to read if the session stopped early, if any pin
+has no slew or arrival, or if the walk did not reach every register and SRAM
+clock pin that the timer knows.
+
+On a routed layout each corner takes the kit's own extraction rules for that
+corner: maximum RC at slow, nominal at typical and minimum at fast. A clock net
+that the SPEF leaves unannotated stops the session. Before routing, the
+placement estimate uses the flow platform's average layer RC with no layer
+assignment, which reads long trunk nets slower than global routing does. Those
+figures are estimates.
+
+Clock slew
+----------
+
+The specification limits the transition on clock nets to 0.75 ns, and the
+constraints of both modes state it with ``set_max_transition -clock_path``. The
+check fails on any pin over the limit in any of the six tables, prints the
+worst pins, and also fails if either constraint file states a looser clock
+limit. The tree is built to the slow corner.
+
+Clock skew and insertion delay
+------------------------------
+
+For each corner the check prints, for each clock, the earliest, latest and mean
+arrival at the registers and their spread (the skew), and the same figures for
+the 22 SRAM clock pins with the lead of each SRAM over the registers' mean. The
+plan takes every SRAM clock pin about 0.7 ns early. The check fails when the
+register skew of a clock exceeds 0.9 ns.
+
+The limit comes from the SRAM read path, the tightest path of the period. A
+read of a covariance or steering SRAM takes 6.63 ns * 1.05 + 0.3 ns of setup at
+the read register + 0.23 ns of uncertainty = 7.49 ns of the 7.692 ns period,
+0.20 ns to spare with no skew, and 0.9 ns with the 0.7 ns lead when the read
+register is clocked at the registers' mean. No register arrives earlier than
+the mean by more than the spread of all registers, so a skew of at most 0.9 ns
+keeps every read path positive even where its read register is the earliest
+register of the block. The same limit is applied at the typical and fast
+corners and to hclk, whose paths are shorter or whose period is longer. The
+lead itself is reported, not judged, because each read path is timed by the
+sign-off command.
+
+Hold-buffer area
+----------------
+
+The cells that hold repair inserts carry the names ``hold<N>`` (buffers and
+delay cells). Their area is divided by the standard-cell area of the layout
+without fill and decap cells, and must stay under 2%, the base revision's
+target. The name pattern is an option of the script (``--pattern``), for a
+repair that names its cells otherwise.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area over the core less the SRAMs and their
+10 um halos, as the floorplan defines it. The blocked area is the union of the
+SRAM boxes widened by their halos and clipped to the core. At synthesis (the
+synthesized netlist's cells, sized from the kit's LEF) it must be 56% within
+one point, because the outline was fixed from that figure. As placed it is
+printed only, with its growth over synthesis.
+
+Outline
+-------
+
+The check prints the die's width, height and area, and fails on an aspect
+ratio outside 3.5 to 4.5, read as a ratio that rounds to the specification's
+4:1. The height is set by the covariance block, so the ratio follows the cell
+area. The area limit of 7 mm2 is a goal of the sign-off command and is not
+judged here.
+
+Scan shift
+----------
+
+``scan_chains.py`` traces each chain in the DEF from ``scan_in[k]`` to
+``scan_out[k]`` through the scan inputs of the flops, the lockup latch and any
+buffers and inverters, and writes the length and polarity of each chain. It
+fails on a chain that forks, stops, loops or ends on the wrong port, and on a
+scan flop that no chain reaches.
+
+The testbench drives ``clk`` and ``hclk`` from one 25 MHz shift clock, holds
+``scan_en`` and ``test_mode`` high and both resets released, and shifts a
+different pseudo-random sequence into each chain for the longest chain's
+length plus 96 cycles. Each ``scan_out[k]`` must show bit n of its sequence
+after exactly length + n - 1 shifts, for 96 bits. A chain that is longer or
+shorter shows its start state or other bits of the sequence there, and an
+unknown value never matches. The lockup latch of chain 7
+passes the fabric flops' data on the low phase and adds no cycle. The netlist
+runs with the kit's cell and SRAM models without their specify blocks. A run
+takes about 5 seconds.
+
+How each check was seen to fail
+-------------------------------
+
+Each input below was made from the global-route layout and its netlist, and
+each run failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - clock-slew
+     - the global-route layout itself, with placement estimates
+     - two trunk buffer inputs at 0.93 and 0.92 ns (clkbuf_2_0_0_clk/A,
+       clkbuf_2_1_0_clk/A), in every mode and corner
+   * - clock-slew
+     - a copy of the functional constraints with 1.2 ns on clock paths
+     - the constraints are reported looser than 0.75 ns
+   * - clock-slew, clock-skew
+     - a clock table cut short, and a missing table
+     - "cut short, no end line", "No such file or directory"
+   * - clock tables
+     - a routed test layout whose SPEF lacks one clock net
+     - the session stops: the clock net has no extracted parasitics
+   * - clock-skew
+     - one leaf clock buffer moved 4.1 mm from its registers
+     - skew 7.014 ns at the slow corner
+   * - hold-buffers
+     - every repair buffer (``rebuffer<N>``) renamed as a hold cell
+     - 24,664 cells, 6.06% of the cell area
+   * - utilization
+     - the synthesized netlist given twice
+     - 112.7% at synthesis
+   * - outline
+     - the die made twice as tall
+     - aspect ratio 2.19
+   * - scan-shift
+     - the netlist with the scan inputs of two flops of chain 3 swapped
+       (positions 100 and 1000)
+     - 60 of 96 bits wrong on chain 3, the other chains pass
+   * - scan-shift
+     - a scan chain length one short in the chain table
+     - 48 of 96 bits wrong on chain 7
+   * - scan-shift
+     - a DEF with the scan input of one flop of chain 5 disconnected
+     - the trace stops after position 699 of chain 5
+
+Not covered
+-----------
+
+The checks have run on the clock-tree and global-route layouts only. The
+extracted path has run only on a small routed test design, so its run time on
+the block is not known. The skew limit does not cover the hold side of the
+SRAM lead, which the sign-off command times. The scan check shifts only, with
+no capture cycle.
