@@ -2,12 +2,13 @@ BUILD := build/flow
 THREADS := 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF := signoff/capon.toml
-LAST_STAGE ?= grt
+LAST_STAGE ?= route
 
 include tools/flow.mk
 -include tools/sim.mk
+-include mk/checks.mk
 
-.PHONY: synth floorplan place cts grt route final picture early check slack equiv signoff ci
+.PHONY: synth floorplan place cts grt route final picture early check slack routing equiv signoff ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -18,7 +19,7 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capon_func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capon_func.sdc constraints/capon_shift.sdc
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -71,11 +72,16 @@ check: $(BUILD)/place.odb
 slack: $(BUILD)/$(LAST_STAGE).odb
 	python3 scripts/check_slack.py --report $(BUILD)/reports/$(LAST_STAGE)/wns.txt --pending signoff/pending
 
+routing: $(BUILD)/route.odb
+	python3 scripts/check_route.py --drc $(BUILD)/reports/route/drc.rpt --figures $(BUILD)/reports/route/route.txt --pending signoff/pending
+
 equiv: $(BUILD)/$(LAST_STAGE)_netlist.v $(BUILD)/synth_netlist.v
 	$(call equivalence,$<)
 
+# the project's own checks come from mk/checks.mk; without that file the target own-checks is
+# missing and this target fails
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run $(SIGNOFF)
+	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 ci: $(BUILD)/$(LAST_STAGE).odb
-	$(MAKE) -k slack early check equiv
+	$(MAKE) -k slack routing early check equiv

@@ -12,9 +12,61 @@ set_propagated_clock [all_clocks]
 
 # port budgets follow the tree, so the constraints are read again once it exists
 set ::clock_tree_built 1
-read_sdc constraints/capon_func.sdc
+read_constraints
 
 estimate_parasitics -placement
+
+# SRAM clocks
+# the tree gives every SRAM a leaf buffer of its own but balances it only loosely. Each leaf is
+# tried one level higher at a time, past plain buffers and up to its clock gate, and kept where
+# its SRAM comes nearest to sram_lead before the registers' mean.
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} { return "" }
+    expr {($early + $late) / 2}
+}
+proc sram_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *CLK && name !~ *BIST*"
+}
+set target [expr {[mean_clock_arrival clk slow] - $sram_lead}]
+set moved 0
+foreach pin [sram_clock_pins] {
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set input [[$leaf getInst] findITerm A]
+    set original [$input getNet]
+    set best $original
+    set best_gap [expr {abs([slow_arrival $pin] - $target)}]
+    set net $best
+    while {$best_gap > 0.05} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$net getITerms]] > 8} continue
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set gap [expr {abs([slow_arrival $pin] - $target)}]
+        if {$gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    if {[$input getNet] ne $best} {
+        $input disconnect
+        $input connect $best
+    }
+    if {$best ne $original} { incr moved }
+}
+puts "sram clocks: $moved leaves moved up"
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set sram_report [open $build/reports/sram_clocks.txt w]
+puts $sram_report [format "registers' mean %.3f ns" $mean]
+foreach pin [sram_clock_pins] {
+    puts $sram_report [format "%-60s %.3f ns, lead %.3f ns" [get_full_name $pin] [slow_arrival $pin] [expr {$mean - [slow_arrival $pin]}]]
+}
+close $sram_report
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/capon_func.sdc
+read_constraints
 
 # fill cells only, since decap cells break rule M1.b
 filler_placement $fill_masters

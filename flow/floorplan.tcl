@@ -83,7 +83,7 @@ puts [format "core height %.2f um, channels %.2f um with halos" $core_h $channel
 
 # bands from west to east
 proc snap {value grid} { expr {ceil($value / $grid) * $grid} }
-set input_w [snap [expr {max(100.0, [area_of u_snap_in] / $utilization / $core_h)}] $site_width]
+set input_w [snap [expr {max(100.0, [area_of u_snap_in] / $input_utilization / $core_h)}] $site_width]
 set x0 $core_margin_x
 set y0 $core_margin_y
 set y1 [expr {$y0 + $core_h}]
@@ -157,6 +157,16 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# sparse areas
+# the placer otherwise fills the covariance channels with factorization logic, and the lanes' own
+# SRAM pins, the products bound for lanes 1 and 3 and the read-out at the channels' east mouths
+# then overflow their horizontal tracks
+set channel_y [list [expr {$y0 + $cov_h + $macro_halo}] [expr {$y0 + 3 * $cov_h + $channel_h + 2 * $macro_halo + $macro_halo}]]
+foreach cy $channel_y {
+    create_blockage -region [list [expr {$cov_x0 - $macro_halo}] $cy [expr {$cov_x1 + $cov_w + $macro_halo + $channel_mouth}] [expr {$cy + $channel_h - 2 * $macro_halo}]] -max_density $channel_max_density
+}
+create_blockage -region [list $x0 $y0 [expr {$x0 + $input_w}] $y1] -max_density $input_max_density
+
 # placement guides by unit
 # each box is sized by its unit's area at the target utilization; guides steer the placer and fence
 # nothing, so repair and clock buffers stay free
@@ -193,7 +203,6 @@ proc unit_width {area height} { expr {$area / $::utilization / $height} }
 
 add_guide input u_snap_in [list $x0 $y0 [expr {$x0 + $input_w}] $y1]
 
-set channel_y [list [expr {$y0 + $cov_h + $macro_halo}] [expr {$y0 + 3 * $cov_h + $channel_h + 2 * $macro_halo + $macro_halo}]]
 foreach lane {0 1 2 3} {
     set cy [lindex $channel_y [expr {$lane / 2}]]
     set cx [lindex $col_x [expr {$lane % 2}]]
@@ -210,13 +219,13 @@ foreach lane {0 1 2} {
     add_guide solve_lane_$lane "g_lane\[$lane\]" [list $lane_x [lindex $lane_y 0] [expr {$lane_x + $stv_lane_w}] [lindex $lane_y 1]]
     set lane_x [expr {$lane_x + $stv_lane_w}]
 }
-set lane_x $east_x
-foreach lane {3 4 5} {
-    set width [unit_width [area_of "g_lane\[$lane\]"] $core_h]
-    add_guide solve_lane_$lane "g_lane\[$lane\]" [list $lane_x $y0 [expr {$lane_x + $width}] $y1]
-    set lane_x [expr {$lane_x + $width}]
-}
 set output_w [unit_width [area_of u_pix_out] $core_h]
+set lane_x $east_x
+set east_lane_w [expr {($x0 + $core_w - $output_w - $east_x) / 3.0}]
+foreach lane {3 4 5} {
+    add_guide solve_lane_$lane "g_lane\[$lane\]" [list $lane_x $y0 [expr {$lane_x + $east_lane_w}] $y1]
+    set lane_x [expr {$lane_x + $east_lane_w}]
+}
 add_guide output u_pix_out [list [expr {$x0 + $core_w - $output_w}] $y0 [expr {$x0 + $core_w}] $y1]
 
 # pins

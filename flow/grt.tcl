@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/capon_func.sdc
+read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -10,6 +10,18 @@ foreach {layer adjustment} $layer_adjustments {
 
 file mkdir $build/reports/grt
 global_route -congestion_report_file $build/reports/grt/congestion.rpt -allow_congestion -verbose
+
+# repair on global routes
+# both modes and both corners are timed here, port paths included, and hold is padded to the
+# margin because the SRAM inputs need it at sign-off
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/grt/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 flow_hook grt

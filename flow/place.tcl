@@ -17,7 +17,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # the constraints are read again, since they name the lockup latch that stitching adds
 source flow/scan_stitch.tcl
-read_sdc constraints/capon_func.sdc
+read_constraints
 
 # SRAM clocks
 # the tree takes every SRAM clock pin about 0.7 ns early; until the tree exists that is modelled as a
@@ -27,6 +27,13 @@ set_clock_latency -0.7 $sram_clocks
 
 # repair and legalize
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# the legalizer takes a partial blockage for a full one, so the sparse areas go once the
+# placer has spread the cells
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -1,16 +1,46 @@
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/capon_func.sdc
+read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the database holds the global routes of the grt stage
+# antennas
+# diodes go in on the global routes, which the database holds from the grt stage
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# detailed routing
 file mkdir $build/reports/route
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/route/drc.rpt -verbose 1
 
+# repair on extracted wires
+# the estimates before routing give the clock wires more delay than extraction finds, so an SRAM
+# leads the registers of its own lane by less once routed, and its inputs need hold padding here
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -route_args [list -output_drc $build/reports/route/drc.rpt]
+
 flow_hook route
 write_db $build/route.odb
+write_def $build/route.def
+
+# unrouted nets and wiring faults
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set faults [check_wiring]
+set figures [open $build/reports/route/route.txt w]
+puts $figures "unrouted $unrouted"
+puts $figures "wiring_faults $faults"
+close $figures
+
+# timing on extracted wires, after the database is written, since extraction drops the router's patches
+extract_parasitics -for_timing {*}$extraction
+set stage route
+source flow/report.tcl

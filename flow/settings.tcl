@@ -13,6 +13,12 @@ set core_margin_x 3.84
 set core_margin_y 3.78
 set macro_halo 10.0
 set east_minimum 300.0
+# the input strip and the covariance channels carry the buses to the accumulator lanes, so
+# their cells are held sparser than the rest
+set input_utilization 0.45
+set input_max_density 55
+set channel_max_density 35
+set channel_mouth 100.0
 set die_area_limit 7.0e6
 
 # pins
@@ -48,14 +54,19 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# SRAM clock pins lead the registers' mean arrival by about 0.7 ns at the slow corner
+set sram_lead 0.7
+set sram_lead_min 0.55
 
 # timing repair
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
 set dont_use {sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr_1 sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

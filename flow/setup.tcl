@@ -21,12 +21,14 @@ proc flow_hook {name} {
 
 # corners
 define_corners slow fast
-read_liberty -corner slow [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-read_liberty -corner fast [view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+set slow_libs [list [view lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set fast_libs [list [view lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach macro $macro_masters {
-    read_liberty -corner slow [view lib ${macro}_slow_1p08V_125C.lib]
-    read_liberty -corner fast [view lib ${macro}_fast_1p32V_m55C.lib]
+    lappend slow_libs [view lib ${macro}_slow_1p08V_125C.lib]
+    lappend fast_libs [view lib ${macro}_fast_1p32V_m55C.lib]
 }
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
 
 # layout views
 if {$::env(FLOW_INPUT) eq "netlist"} {
@@ -41,7 +43,18 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
     read_db $::env(FLOW_INPUT)
 }
 
-read_sdc constraints/capon_func.sdc
+# modes
+# shift is timed beside func in every stage, so that hold repair pads the scan chains and the
+# lockup latch too; the corners' scenes belong to func
+proc read_constraints {} {
+    read_sdc -mode func constraints/capon_func.sdc
+    read_sdc -mode shift constraints/capon_shift.sdc
+}
+set_mode func
+read_constraints
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
 source $platform/setRC.tcl
 set_dont_use $dont_use
 flow_hook setup

@@ -90,7 +90,7 @@ def read_def(path):
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
             design["nets"][name] = {"connections": connections, "layers": layers}
-        elif section == "BLOCKAGES" and words[0] == "-" and words[1] == "PLACEMENT":
+        elif section == "BLOCKAGES" and words[0] == "-" and words[1] == "PLACEMENT" and "PARTIAL" not in words:
             values = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
             (x0, y0), (x1, y1) = [(float(a) / units, float(b) / units) for a, b in values[:2]]
             design["blockages"].append((x0, y0, x1, y1))

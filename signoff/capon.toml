@@ -1,6 +1,6 @@
 include = "signoff/capon.limits.toml"
 design = "design.json"
-patience = 3
+patience = 4
 
 [[mode]]
 name = "func"
