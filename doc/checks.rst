@@ -53,8 +53,9 @@ detailed routing is checked with placement estimates, for example::
 
 The DEF and the netlist must come from the same database, because the scan
 check takes the chain order from the one and simulates the other. Results go
-to ``build/checks/STAGE/``. The clock tables take about a minute a mode and
-corner, and own-checks runs two at a time with two threads each.
+to a folder of ``build/checks/`` named by the layout's folder and stage
+(``flow_final`` for the final layout). The clock tables take about a minute a
+mode and corner, and own-checks runs two at a time with two threads each.
 
 Clock tables
 ------------

@@ -6,7 +6,8 @@ CHECK_SYNTH ?= build/flow/synth.v
 # extracted for a routed layout, estimated before routing
 CHECK_PARASITICS ?= extracted
 CHECK_THREADS ?= 2
-CHECK_DIR = build/checks/$(basename $(notdir $(CHECK_DEF)))
+# named by the layout's folder and stage, so that the base and ECO layouts keep their own results
+CHECK_DIR = build/checks/$(notdir $(patsubst %/,%,$(dir $(CHECK_DEF))))_$(basename $(notdir $(CHECK_DEF)))
 
 .PHONY: own-checks clock-slew clock-skew hold-buffers utilization outline scan-shift
 
