@@ -6,7 +6,7 @@ SCAN_SIM_THREADS ?= 2
 
 # $(1) netlist, $(2) chain table, $(3) log
 scan_shift = $(if $(SIM_MODELS),,$(error tools/sim.mk must be included for the cell models)) \
-	poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) \
+	timeout 600 poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) \
 		--top scan_tb --seed 1 tb/scan/scan_tb.sv $(1) $(SIM_MODELS) +chains=$(2) > $(3) 2>&1; \
 	status=$$?; grep '^chain\|SCAN\|ERROR' $(3) | tail -12; \
 	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(3)
