@@ -6,6 +6,7 @@ CHECK_SYNTH ?= build/flow/synth.v
 # extracted for a routed layout, estimated before routing
 CHECK_PARASITICS ?= extracted
 CHECK_THREADS ?= 2
+CHECK_TIME_LIMIT ?= 3600
 # named by the layout's folder and stage, so that the base and ECO layouts keep their own results
 CHECK_DIR = build/checks/$(notdir $(patsubst %/,%,$(dir $(CHECK_DEF))))_$(basename $(notdir $(CHECK_DEF)))
 
@@ -23,7 +24,7 @@ spef_of = $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_DIR)/parasitics/$
 $(CHECK_DIR)/parasitics/%.spef: $(CHECK_DEF) scripts/extract.tcl
 	mkdir -p $(@D)
 	CHECK_DEF=$< CHECK_CORNER=$* CHECK_SPEF=$@.part \
-		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/extract.tcl > $(@D)/$*.log 2>&1 \
+		timeout $(CHECK_TIME_LIMIT) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/extract.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.part $@
 
@@ -32,7 +33,7 @@ $(CHECK_DIR)/clock/$(1)_$(2).tsv: $(CHECK_DEF) scripts/clock_tree.tcl constraint
 	mkdir -p $$(@D)
 	CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/capon_$(1).sdc \
 		CHECK_SPEF=$(call spef_of,$(2)) CHECK_TABLE=$$@.part \
-		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+		timeout $(CHECK_TIME_LIMIT) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
 		|| { tail -5 $$(@D)/$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 endef
