@@ -73,9 +73,16 @@ OCV derates out. A table fails to read if the session stopped early, if any pin
 has no slew or arrival, or if the walk did not reach every register and SRAM
 clock pin that the timer knows.
 
-On a routed layout each corner takes the kit's own extraction rules for that
-corner: maximum RC at slow, nominal at typical and minimum at fast. A clock net
-that the SPEF leaves unannotated stops the session. Before routing, the
+On a routed layout the parasitics are extracted with the kit's OpenRCX rules,
+which the sign-off command also uses, and scaled for each corner by the spread
+of the kit's maximum and minimum rule sets against their nominal set: 17% more
+resistance and capacitance at slow, 17% less at fast. Those rule sets are not
+used directly, because their nominal set reads about half again the
+capacitance of the OpenRCX rules. On the first routed layout the worst clock
+pin read 0.887 ns at slow with the maximum set, and 0.458 ns as extracted
+here. A clock net that the SPEF leaves unannotated stops the session.
+Extraction takes about 1 minute 40 seconds a corner, and own-checks about
+6.5 minutes on the routed layout. Before routing, the
 placement estimate uses the flow platform's average layer RC with no layer
 assignment, which reads long trunk nets slower than global routing does. Those
 figures are estimates.
@@ -209,8 +216,8 @@ each run failed as shown.
 Not covered
 -----------
 
-The checks have run on the clock-tree and global-route layouts only. The
-extracted path has run only on a small routed test design, so its run time on
-the block is not known. The skew limit does not cover the hold side of the
-SRAM lead, which the sign-off command times. The scan check shifts only, with
-no capture cycle.
+The checks have run on the clock-tree, global-route and first routed layouts
+of one build. The skew limit does not cover the hold side of the SRAM lead,
+which the sign-off command times. The scan check shifts only, with no capture
+cycle. The extraction scales every net alike and leaves out the corner
+differences between layers.

@@ -28,9 +28,11 @@ if {$routed == 0} {
     error "$def_file holds no routed signal net, so there is nothing to extract"
 }
 
-# the kit's extraction rules of the corner: maximum RC at slow, nominal at typical, minimum at fast
-set rules [dict get {slow max typ nom fast min} $corner]
+# nominal RC comes from the kit's OpenRCX rules, as in sign-off. The corners scale it by the spread of
+# the kit's maximum and minimum rule sets (17%), whose own values read about half again the capacitance.
+set scale [dict get {slow 1.17 typ 1.0 fast 0.83} $corner]
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/ihp-sg13g2.$rules.magic.rules
+extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 write_spef $spef_file
-puts "extracted $routed routed nets of $def_file with the $rules rules"
+puts "extracted $routed routed nets of $def_file, RC scaled by $scale"
