@@ -14,7 +14,7 @@ CHECK_DIR = build/checks/$(notdir $(patsubst %/,%,$(dir $(CHECK_DEF))))_$(basena
 
 # two sessions of two threads at a time
 own-checks:
-	$(MAKE) -k -j2 clock-slew clock-skew hold-buffers utilization outline scan-shift
+	$(MAKE) -k -j2 --output-sync=target clock-slew clock-skew hold-buffers utilization outline scan-shift
 
 # clock tables, one for each mode and corner
 CLOCK_MODES := func shift
