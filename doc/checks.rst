@@ -101,20 +101,20 @@ Clock skew and insertion delay
 
 For each corner the check prints, for each clock, the earliest, latest and mean
 arrival at the registers and their spread (the skew), and the same figures for
-the 22 SRAM clock pins with the lead of each SRAM over the registers' mean. The
+the 22 SRAM clock pins with how far each runs ahead of the registers' mean. The
 plan takes every SRAM clock pin about 0.7 ns early. The check fails when the
 register skew of a clock exceeds 0.9 ns.
 
 The limit comes from the SRAM read path, the tightest path of the period. A
 read of a covariance or steering SRAM takes 6.63 ns * 1.05 + 0.3 ns of setup at
 the read register + 0.23 ns of uncertainty = 7.49 ns of the 7.692 ns period,
-0.20 ns to spare with no skew, and 0.9 ns with the 0.7 ns lead when the read
-register is clocked at the registers' mean. No register arrives earlier than
+0.20 ns to spare with no skew, and 0.9 ns when the SRAM is clocked 0.7 ns
+early and the read register at the registers' mean. No register arrives earlier than
 the mean by more than the spread of all registers, so a skew of at most 0.9 ns
 keeps every read path positive even where its read register is the earliest
 register of the block. The same limit is applied at the typical and fast
 corners and to hclk, whose paths are shorter or whose period is longer. The
-lead itself is reported, not judged, because each read path is timed by the
+SRAMs' advance itself is reported, not judged, because each read path is timed by the
 sign-off command.
 
 Hold-buffer area
@@ -217,7 +217,7 @@ Not covered
 -----------
 
 The checks have run on the clock-tree, global-route and first routed layouts
-of one build. The skew limit does not cover the hold side of the SRAM lead,
+of one build. The skew limit does not cover the hold side of the early SRAM clock,
 which the sign-off command times. The scan check shifts only, with no capture
 cycle. The extraction scales every net alike and leaves out the corner
 differences between layers.

@@ -46,11 +46,11 @@ def main():
             macros = [row for row in rows if row.clock == clock and row.role == "macro"]
             if macros:
                 macro_low, macro_high, macro_mean, _, _ = spread(macros)
-                leads = sorted((mean - row.arrival, row.pin) for row in macros)
+                ahead = sorted((mean - row.arrival, row.pin) for row in macros)
                 print(f"note  {clock}: {len(macros)} SRAM clock pins, insertion {macro_low:.3f} to {macro_high:.3f} ns, "
                       f"spread {macro_high - macro_low:.3f} ns, ahead of the registers' mean by "
-                      f"{leads[0][0]:.3f} to {leads[-1][0]:.3f} ns (mean {mean - macro_mean:.3f} ns)")
-                print(f"      least lead {leads[0][1]}, most lead {leads[-1][1]}")
+                      f"{ahead[0][0]:.3f} to {ahead[-1][0]:.3f} ns (mean {mean - macro_mean:.3f} ns)")
+                print(f"      latest {ahead[0][1]}, earliest {ahead[-1][1]}")
     print("FAIL" if failed else "all passed")
     return 1 if failed else 0
 
