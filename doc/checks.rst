@@ -108,14 +108,14 @@ register skew of a clock exceeds 0.9 ns.
 The limit comes from the SRAM read path, the tightest path of the period. A
 read of a covariance or steering SRAM takes 6.63 ns * 1.05 + 0.3 ns of setup at
 the read register + 0.23 ns of uncertainty = 7.49 ns of the 7.692 ns period,
-0.20 ns to spare with no skew, and 0.9 ns when the SRAM is clocked 0.7 ns
-early and the read register at the registers' mean. No register arrives earlier than
+0.20 ns to spare with no skew, and 0.9 ns when the SRAM is clocked 0.7 ns early
+and the read register at the registers' mean. No register arrives earlier than
 the mean by more than the spread of all registers, so a skew of at most 0.9 ns
 keeps every read path positive even where its read register is the earliest
 register of the block. The same limit is applied at the typical and fast
 corners and to hclk, whose paths are shorter or whose period is longer. The
-SRAMs' advance itself is reported, not judged, because each read path is timed by the
-sign-off command.
+SRAMs' advance itself is reported, not judged, because each read path is timed
+by the sign-off command.
 
 Hold-buffer area
 ----------------
