@@ -52,13 +52,16 @@ Plan review
        Liberty limit is 0.476 ns.
      - high
      - The tree is built to 150 ps typical at every clock pin, SRAMs included.
-     - not yet covered: the clock slew script runs on the first routed layout
+     - sign-off's clocks check (150 ps at typical); scripts/check_clock_slew.py
+       at every tree pin, both modes, three corners (0.458 ns worst at slow
+       on the first routed layout)
    * - SRAM hold at the slow corner (about 1.0 ns against 0.4 ns clock-to-Q)
        would need 0.6 ns of delay on about 850 SRAM inputs.
      - medium
      - Every SRAM clock pin is taken about 0.7 ns early from the tree.
-     - not yet covered: the hold-buffer area script runs on the first routed
-       layout
+     - scripts/check_clock_skew.py (SRAM lead, 0.34 to 0.97 ns, mean 0.63 ns,
+       on the first routed layout) and scripts/check_area.py (hold buffers
+       1.38% of cell area)
    * - Lane regions of equal width put four lanes at 69% between the steering
        memories and two at 46%.
      - medium
