@@ -55,12 +55,16 @@ $(BUILD)/synth_netlist.v: $(BUILD)/synth.v flow/netlist.tcl
 $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/netlist.tcl
 	$(call layout,netlist,$<,$@)
 
-picture: runs/capon_placed.png
+picture: runs/capon_placed.png runs/capon_routed.png
 
 # drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
 	DEF=$< PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	magick $(BUILD)/place.png -resize 1200x -colors 32 $@
+
+runs/capon_routed.png: $(BUILD)/final.def scripts/picture.tcl
+	DEF=$< PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+	magick $(BUILD)/routed.png -resize 1200x -colors 32 $@
 
 # checks
 early: $(BUILD)/place.odb

@@ -5,6 +5,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ties
+# every tied pin gets a tie cell of its own before the first placement, whose repairs would
+# otherwise grow trees of inverters on the constant nets, where no timing step sees their slew
+set_opt_config -keep_tie_cells 1
+repair_tie_fanout
+
 # first placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -33,6 +39,9 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
+
+# ports
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

@@ -95,16 +95,21 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set tied [$port getNet]
     if {$tied ne "NULL"} {
         $port disconnect
-        if {[llength [$tied getBTerms]] == 0} {
-            foreach iterm [$tied getITerms] {
-                set driver [$iterm getInst]
-                if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-        }
     }
+
+    # the constant that drove the scan output goes, with the buffers behind its tie, so that no
+    # driver is left on a net of the port's name
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        set next NULL
+        if {[string match sg13g2_buf* $master]} { set next [[$driver findITerm A] getNet] }
+        if {![string match sg13g2_tie* $master] && $next eq "NULL"} break
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+        set tied $next
+    }
+
     $port connect $previous
     puts "scan: chain $k has [llength [lindex $chains $k]] flops"
 }

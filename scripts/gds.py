@@ -24,7 +24,7 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [view("lef", "sg13g2_tech.lef"), view("lef", "sg13g2_stdcell.lef")] + [view("lef", name + ".lef") for name in srams]
 lefdef.read_lef_with_def = False
 lefdef.map_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
-lefdef.macro_resolution_mode = 1
+lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [view("gds", "sg13g2_stdcell.gds")] + [view("gds", name + ".gds") for name in srams]
 
 layout = pya.Layout()

@@ -46,6 +46,11 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the eight chains are stitched by location after the first global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike, so only ahb_htrans[1] (a transfer or not) is read"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch (sg13g2_dllrq_1) where chain 7 passes from the fabric flops to the core flops"
