@@ -83,7 +83,61 @@ every SRAM figure rests on the kit's Liberty views.
      - 1,104 on 889 edges
      - not run
      - 2.90
+   * - `First routed layout <first_route.rst>`_, global route
+     - 171,694
+     - global route
+     - +0.311
+     - 0
+     - +0.100
+     - 24 on 22 edges
+     - not run
+     - 2.94
+   * - `First routed layout <first_route.rst>`_, detailed route
+     - 171,694
+     - detailed route
+     - +0.343
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 2.97
+   * - `First routed layout <first_route.rst>`_, with ties and port buffers
+     - 171,694
+     - detailed route
+     - +0.356
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 3.06
+   * - `First routed layout <first_route.rst>`_, scan outputs fixed
+     - 171,694
+     - detailed route
+     - +0.229
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 3.06
+   * - `First sign-off runs <first_signoff.rst>`_, first run
+     - 171,694
+     - sign-off
+     - +0.337
+     - 0
+     - +0.105
+     - 0
+     - 0 (LEF abstracts)
+     - 2.97
+   * - `First sign-off runs <first_signoff.rst>`_, second run
+     - 171,694
+     - sign-off
+     - +0.219
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 3.06
 
-The placed layout of the first full-size placement:
+The routed layout of the second sign-off run:
 
-.. image:: capon_placed.png
+.. image:: capon_routed.png

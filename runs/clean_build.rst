@@ -60,8 +60,9 @@ synthesized one, register by register, in 15 seconds::
 Congestion
 ----------
 
-The overflow stays in the input strip, whose tightest gcell reached 110% ((100.8, 590.4) to
-(129.6, 619.2) um), with 0.3% of the die above 100%. Metal3 carries 584 of the overflowing tracks.
+The tightest gcell lay in the input strip at 110% ((100.8, 590.4) to (129.6, 619.2) um), with
+0.3% of the die above 100%, but the congestion report puts almost all of the overflow in the two
+covariance channels. Metal3 carries 584 of the overflowing tracks.
 
 Not run
 -------
