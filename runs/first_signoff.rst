@@ -101,7 +101,9 @@ the flow uses the nominal rules. Hold agrees within 12 ps.
 Not checked
 -----------
 
-* The project's own checks (mk/checks.mk: clock slew at every tree pin, skew and SRAM lead,
-  hold-buffer share, utilization, outline and the scan shift) were not run on this layout.
+* On the final layout of the third run, ``signoff run --only structure,equiv`` passed but for
+  the removed pending row, so the scan outputs' drivers are gone. The project's own checks passed
+  there too: clock slew at most 0.279 ns against 0.75 ns, register skew 0.267 ns, hold buffers
+  33,906 um2 (1.1% of the placed cell area), utilization 56.4% and aspect 4.38. The scan shift's
+  result was not read before this record was written. That layout had no whole sign-off run.
 * The kit's extra DRC rules and the stricter antenna deck were not run.
-* The fix of the scan outputs' constant drivers was checked on the stitched netlist only.
