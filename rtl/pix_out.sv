@@ -18,7 +18,7 @@ module pix_out #(
 
   localparam int PTR = $clog2(DEPTH);
 
-  logic [47:0]    store [DEPTH];
+  logic [DEPTH-1:0][47:0] store;
   logic [PTR-1:0] write_ptr;
   logic [PTR-1:0] read_ptr;
   logic [5:0]     count;
@@ -40,8 +40,11 @@ module pix_out #(
   assign count_next  = count + {5'd0, push} - {5'd0, pop};
 
   // entries, each on its own gated clock
+  // Each entry is a named flop group of its own, since registers on
+  // different gated clocks in one array would be read as a memory.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [47:0] value;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -51,8 +54,10 @@ module pix_out #(
     );
 
     always_ff @(posedge entry_clk) begin
-      store[e] <= res_data_in;
+      value <= res_data_in;
     end
+
+    assign store[e] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

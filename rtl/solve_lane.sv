@@ -135,7 +135,7 @@ module solve_lane
   // steering hold registers
   // Each word is captured a few slots before its two first uses, and even
   // words alternate with odd ones between the two registers.
-  logic [63:0]      hold [2];
+  logic [1:0][63:0] hold;
   logic             capture;
   logic [WORDS-1:0] capture_word;
   logic [1:0]       capture_hold;
@@ -150,8 +150,11 @@ module solve_lane
 
   assign capture = |capture_hold;
 
+  // Each register is a named flop group of its own, since registers on
+  // different gated clocks in one array would be read as a memory.
   for (genvar h = 0; h < 2; h++) begin : g_hold
-    logic hold_clk;
+    logic        hold_clk;
+    logic [63:0] value;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -161,8 +164,10 @@ module solve_lane
     );
 
     always_ff @(posedge hold_clk) begin
-      hold[h] <= sb_stv_out;
+      value <= sb_stv_out;
     end
+
+    assign hold[h] = value;
   end
 
   // register file read
