@@ -388,10 +388,14 @@ gets ERROR. A steering write that ends with ERROR because of the reset may or
 may not have been written, so the element holds its old or its new value. An
 access taken before the core leaves reset is never performed after it.
 
-An access whose address phase is at the first rising edge of hclk after rst_n
-rises gets ERROR. Every access whose address phase is 80 ns or more after
-rst_n rises is performed normally. One that comes in between gets either
-response.
+An access whose address phase is less than 35 ns after rst_n rises gets
+ERROR. Every access whose address phase is 80 ns or more after rst_n rises is
+performed normally. One that comes in between gets either response. The lower
+bound holds for every phase of the two clocks, because the core leaves reset
+at the second clk edge after rst_n rises and sets the core-alive flag at the
+third (more than 15.38 ns after rst_n), and the bridge sees the flag two hclk
+edges later and decides on the access one hclk cycle after its address
+phase.
 
 The minimum length follows from the bridge dropping a waiting request. The
 bridge sees the core-alive flag fall within 3 hclk edges (60 ns) of rst_n

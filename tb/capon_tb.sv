@@ -1175,6 +1175,33 @@ module capon_tb;
       ahb_write(STEER_BASE + 16'(4 * k), old);
     end
 
+    // reads less than 35 ns after rst_n rises get ERROR
+    // rst_n rises 21 to 34.5 ns before the address phase, and the phase of clk drifts from one read to the next
+    for (int k = 0; k < 28; k++) begin
+      real lead;
+      lead = 21.0 + 0.5 * k;
+      rst_n = 1'b0;
+      core_reset_time = $realtime;
+      #(CORE_RESET_NS);
+      @(posedge hclk);
+      fork
+        ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, data, error, aborted);
+        begin
+          #(2.0 * HCLK_PERIOD_NS - lead);
+          rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+      join
+      if (ahb_address_time - core_release_time < lead - 0.01 || ahb_address_time - core_release_time > lead + 0.01) begin
+        fail($sformatf("read meant for %.1f ns after rst_n rose came at %.1f ns", lead, ahb_address_time - core_release_time));
+      end
+      if (ahb_address_time - core_release_time < 35.0 && !error) begin
+        fail($sformatf("read %.1f ns after rst_n rose got OKAY", ahb_address_time - core_release_time));
+      end
+      core_ready();
+    end
+    check_idle_registers();
+
     // fabric reset alone, from each hclk cycle of a read and of a write
     for (int k = 0; k < span; k++) begin
       fork
