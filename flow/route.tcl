@@ -23,6 +23,18 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_dr
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -route_args [list -output_drc $build/reports/route/drc.rpt]
 
+# hold on extracted wires
+# the repair above weighs each round as a whole and can take back all of its hold padding when a
+# few of its cells pass a limit, which left SRAM inputs at 0.011 ns on one layout, so hold is
+# padded once more here and the changed nets routed again
+extract_parasitics -for_timing {*}$extraction
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/route/drc.rpt -verbose 1
+
 flow_hook route
 write_db $build/route.odb
 write_def $build/route.def
