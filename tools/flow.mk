@@ -47,3 +47,23 @@ equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/l
 		|| { echo "equivalence: $$proof proof failed"; tail -20 $(EQUIV_DIR)/$$proof/log.txt; exit 1; }; \
 		grep -m1 Verdict $(EQUIV_DIR)/$$proof/log.txt; \
 	done
+
+# the ECO: laypnr runs eco/eco.tcl on the routed base database
+eco_layout = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(1) FLOW_HOOKS=tools/hooks \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/eco.log eco/eco.tcl > /dev/null 2>&1 \
+	|| { grep -E 'ERROR|Error' $(BUILD)/logs/eco.log | tail -20; exit 1; }
+
+# ECO equivalence: the ECO layout's netlist against the base layout's, register by register, with
+# scan_en held low and the scan outputs taken off both
+eco_equivalence = rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/in && \
+	cp $(1) $(EQUIV_DIR)/eco/in/golden.v && cp $(2) $(EQUIV_DIR)/eco/in/capon.v && \
+	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "constants: {scan_en: 0}" \
+		> $(EQUIV_DIR)/eco/job.yaml && \
+	( cd $(EQUIV_DIR)/eco && eqcheck --config job.yaml > log.txt 2>&1 ) \
+		|| { echo "equivalence: eco proof failed"; tail -20 $(EQUIV_DIR)/eco/log.txt; exit 1; }; \
+	grep -m1 Verdict $(EQUIV_DIR)/eco/log.txt
+
+# hand-off views: laypnr writes one corner's timing view a session
+handoff_view = FLOW_INPUT=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(3) HANDOFF_SDC="$(4)" HANDOFF_SPEF=$(5) \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(3)/handoff_$(2).log flow/handoff.tcl > /dev/null 2>&1 \
+	|| { grep -E 'ERROR|Error' $(3)/handoff_$(2).log | tail -20; exit 1; }
