@@ -2,13 +2,14 @@ BUILD := build/flow
 THREADS := 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF := signoff/capon.toml
+ECO_SIGNOFF := signoff/capon_eco.toml
 LAST_STAGE ?= route
 
 include tools/flow.mk
 -include tools/sim.mk
 -include mk/checks.mk
 
-.PHONY: synth floorplan place cts grt route final picture early check slack routing equiv signoff ci
+.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv signoff ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -18,6 +19,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
+eco: $(BUILD)/eco.def $(BUILD)/eco.gds
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capon_func.sdc constraints/capon_shift.sdc
 
@@ -45,8 +47,19 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl
 $(BUILD)/final.def: $(BUILD)/route.odb flow/final.tcl
 	$(call layout,final,$<)
 
+$(BUILD)/final.odb: $(BUILD)/final.def ;
+
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds.py
 	klayout -zz -r scripts/gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/logs/gds.log 2>&1
+
+# ECO revision, on the routed base database
+$(BUILD)/eco.def: $(BUILD)/final.def eco/eco.tcl eco/settings.tcl eco/capon_eco.sdc $(FLOW_COMMON)
+	$(call eco_layout,$(BUILD)/final.odb)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.def ;
+
+$(BUILD)/eco.gds: $(BUILD)/eco.def scripts/gds.py
+	klayout -zz -r scripts/gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/logs/gds_eco.log 2>&1
 
 # netlists of the synthesis and of a layout stage, each also without the scan outputs
 $(BUILD)/synth_netlist.v: $(BUILD)/synth.v flow/netlist.tcl
@@ -54,6 +67,32 @@ $(BUILD)/synth_netlist.v: $(BUILD)/synth.v flow/netlist.tcl
 
 $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/netlist.tcl
 	$(call layout,netlist,$<,$@)
+
+# hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typ fast
+REVISION_base := final
+REVISION_eco := eco
+SDC_base := constraints/capon_func.sdc
+SDC_eco := constraints/capon_func.sdc eco/capon_eco.sdc
+
+define handoff_rules
+$(HANDOFF)/$(1)/capon_$(2).spef: $(BUILD)/$(REVISION_$(1)).def scripts/extract.tcl
+	mkdir -p $$(@D)
+	CHECK_DEF=$$< CHECK_CORNER=$(2) CHECK_SPEF=$$@.part openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl \
+		> $$(@D)/extract_$(2).log 2>&1 || { tail -5 $$(@D)/extract_$(2).log; exit 1; }
+	mv $$@.part $$@
+
+$(HANDOFF)/$(1)/capon_$(2).lib: $(BUILD)/$(REVISION_$(1)).odb $(HANDOFF)/$(1)/capon_$(2).spef flow/handoff.tcl $(SDC_$(1))
+	$$(call handoff_view,$(BUILD)/$(REVISION_$(1)).odb,$(2),$$(@D),$(SDC_$(1)),$(HANDOFF)/$(1)/capon_$(2).spef)
+endef
+$(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(revision),$(corner)))))
+
+$(HANDOFF)/%/capon.gds: $(BUILD)/final.gds $(BUILD)/eco.gds
+	mkdir -p $(@D)
+	cp $(BUILD)/$(REVISION_$*).gds $@
+
+handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 
 picture: runs/capon_placed.png runs/capon_routed.png
 
@@ -82,10 +121,24 @@ routing: $(BUILD)/route.odb
 equiv: $(BUILD)/$(LAST_STAGE)_netlist.v $(BUILD)/synth_netlist.v
 	$(call equivalence,$<)
 
-# the project's own checks come from mk/checks.mk; without that file the target own-checks is
-# missing and this target fails
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
-	status=0; signoff run $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; exit $$status
+# the ECO keeps every SRAM where the base layout has it, and its netlist equals the base layout's
+eco-frozen: $(BUILD)/eco.def
+	python3 scripts/check_eco_frozen.py --base $(BUILD)/final.def --eco $(BUILD)/eco.def --count 14
+
+eco-equiv: $(BUILD)/eco_netlist.v $(BUILD)/final_netlist.v
+	$(call eco_equivalence,$(BUILD)/final_netlist_without_scan.v,$(BUILD)/eco_netlist_without_scan.v)
+
+# both revisions, each by the sign-off command and the project's own checks, then the ECO's own
+# frozen and equivalence checks; the own checks come from mk/checks.mk, and without that file the
+# target own-checks is missing and this target fails
+signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
+	$(MAKE) eco-frozen eco-equiv || status=1; \
+	exit $$status
 
 ci: $(BUILD)/$(LAST_STAGE).odb
 	$(MAKE) -k slack routing early check equiv

@@ -1,0 +1,48 @@
+include = ["signoff/capon.limits.toml", "signoff/capon_common.toml"]
+design = "design.json"
+name = "capon-eco"
+patience = 4
+
+# ECO revision targets: 60 ps of hold uncertainty on every clock, and 0.75 ns of transition on
+# every net, which the ECO constraints set on top of each mode's own
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.692
+uncertainty_ns = [0.06, 0.23]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.06, 0.23]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.23]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/capon_func.sdc", "eco/capon_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capon_shift.sdc", "eco/capon_eco.sdc"]
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/eco.def"
+gds = "build/flow/eco.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO repairs transition and hold on the routed base layout with its clock tree, SRAM places, pins and scan order frozen"
+
+# the ECO may add, resize or move at most 3% of the instances
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_resized + cells_moved) * 100.0 / placed_cells"
+max = 3
