@@ -3,6 +3,8 @@ THREADS := 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF := signoff/capon.toml
 ECO_SIGNOFF := signoff/capon_eco.toml
+# --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 LAST_STAGE ?= route
 
 include tools/flow.mk
@@ -133,12 +135,12 @@ eco-equiv: $(BUILD)/eco_netlist.v $(BUILD)/final_netlist.v
 # target own-checks is missing and this target fails
 signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
 	$(MAKE) eco-frozen eco-equiv || status=1; \
 	exit $$status
 
 ci: $(BUILD)/$(LAST_STAGE).odb
-	$(MAKE) -k slack routing early check equiv
+	$(MAKE) -k slack routing early check equiv eco-frozen eco-equiv
