@@ -213,6 +213,36 @@ each run failed as shown.
      - a DEF with the scan input of one flop of chain 5 disconnected
      - the trace stops after position 699 of chain 5
 
+ECO revision
+------------
+
+``make signoff`` runs the own checks a second time on the ECO layout
+(``CHECK_DEF=build/flow/eco.def``, results in ``build/checks/flow_eco``), with
+the same limits, since the clock slew and hold-buffer targets are the same in
+both revisions. Two checks belong to the ECO alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - script
+   * - ``eco-frozen``
+     - name, master, place, orientation and placement status of every SRAM,
+       base layout against ECO layout
+     - no difference, and 14 SRAMs in the base layout
+     - check_eco_frozen.py
+   * - ``eco-equiv``
+     - the ECO layout's netlist against the base layout's, register by
+       register, with scan_en held low and the scan outputs taken off both
+     - equivalent
+     - the equivalence tool, as in ``make equiv``
+
+``check_eco_frozen.py`` was seen to fail on the base DEF with the real
+covariance SRAM of lane 0 moved up by 10 database units (0.01 um): one
+difference reported, exit 1.
+
 Not covered
 -----------
 
