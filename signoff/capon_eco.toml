@@ -3,6 +3,10 @@ design = "design.json"
 name = "capon-eco"
 patience = 4
 
+# -D layout=final judges the base layout against the ECO targets, for the figures before the ECO
+[vars]
+layout = "eco"
+
 # ECO revision targets: 60 ps of hold uncertainty on every clock, and 0.75 ns of transition on
 # every net, which the ECO constraints set on top of each mode's own
 [[timing.clock]]
@@ -33,8 +37,8 @@ sdc = ["constraints/capon_shift.sdc", "eco/capon_eco.sdc"]
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/eco.def"
-gds = "build/flow/eco.gds"
+def = "build/flow/$layout.def"
+gds = "build/flow/$layout.gds"
 
 [frozen]
 start = "build/flow/final.def"
