@@ -86,8 +86,10 @@ the base layout's, with scan_en held low and without the scan outputs.
 Results
 -------
 
-The flow's own figures, from the ECO run on the layout of commit ``85c147f``,
-with the ECO targets applied before and after:
+Sign-off's figures for the base layout judged against the ECO targets
+(``signoff run signoff/capon_eco.toml -D layout=final --only
+electrical,slack``) and for the ECO layout in the whole sign-off run of commit
+``85c147f``:
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +98,31 @@ with the ECO targets applied before and after:
      - base layout
      - ECO layout
    * - setup WNS, slow corner
-     - +0.264 ns
-     - +0.264 ns
-   * - hold WNS at 60 ps, worst corner
-     - +0.114 ns
-     - +0.114 ns
-   * - pins over 0.75 ns
-     - 22
+     - +0.161 ns
+     - +0.161 ns
+   * - setup TNS
      - 0
-   * - nets over the 0.6 ns repair target
-     - 161
      - 0
+   * - hold WNS at 60 ps, worst corner (fast)
+     - +0.102 ns
+     - +0.102 ns
+   * - pins over 0.75 ns, slow corner
+     - 65, worst 1.000 ns
+     - 0, worst 0.698 ns
    * - hold-buffer area
-     - 35,043 um2 (4,213 cells)
-     - 35,051 um2 (4,214 cells)
-   * - instances added, resized, moved (sign-off's frozen check)
+     - 35,043 um2 (4,213 cells, 1.14%)
+     - 35,051 um2 (4,214 cells, 1.14%)
+   * - instances added, resized, moved
      -
-     - 123, 50, 73 (0.12% of the placed instances)
+     - 123, 50, 73 (0.12% of 213,466)
+   * - nets rerouted
+     -
+     - 535
 
 The base layout already meets the tighter hold at both corners, because the
-base flow pads hold to 0.1 ns. The ECO therefore changes mainly transition:
-122 buffers and 50 resized cells on 161 nets, one hold cell, and 535 rerouted
-nets. The first ECO run repaired to 0.675 ns and left seven pins over 0.75 ns
-at sign-off's slow corner, whose maximum RC rules read edges about a tenth
-slower than the flow's nominal extraction (runs/rebuild_and_eco.rst). The
-sign-off figures of both revisions are in the README and in runs/.
+base flow pads hold to 0.1 ns on its own extraction. The ECO therefore changes
+mainly transition: 122 buffers and 50 resized cells on the 161 nets that the
+flow read over 0.6 ns, and one hold cell. The first ECO run repaired to
+0.675 ns and left seven pins over 0.75 ns at sign-off's slow corner, whose
+maximum RC rules read edges about a tenth slower than the flow's nominal
+extraction (runs/rebuild_and_eco.rst).

@@ -35,7 +35,7 @@ utilization, counted over the core less the SRAMs and their halos.
    * - utilization at synthesis
      - 56.0%
    * - utilization of the routed layout
-     - 68.9% of the free core, with tree, repair, hold, tie and antenna cells
+     - 71.2% of the free core, with tree, repair, hold, tie and antenna cells
 
 Bands
 -----

@@ -137,7 +137,70 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.06
+   * - `Rebuilt layout and first ECO runs <rebuild_and_eco.rst>`_, global route
+     - 171,694
+     - global route
+     - +0.266
+     - 0
+     - +0.100
+     - 10 on 8 edges
+     - not run
+     - 3.04
+   * - `Rebuilt layout and first ECO runs <rebuild_and_eco.rst>`_, routed repair alone
+     - 171,694
+     - detailed route
+     - +0.264
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 3.04
+   * - `Rebuilt layout and first ECO runs <rebuild_and_eco.rst>`_, with the hold pass
+     - 171,694
+     - detailed route
+     - +0.264
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 3.06
+   * - `Rebuilt layout and first ECO runs <rebuild_and_eco.rst>`_, ECO at 0.675 ns
+     - 171,694
+     - ECO, detailed route
+     - +0.264
+     - 0
+     - +0.114 (60 ps)
+     - 0
+     - 0
+     - 3.06
+   * - `Rebuilt layout and first ECO runs <rebuild_and_eco.rst>`_, ECO at 0.6 ns
+     - 171,694
+     - ECO, detailed route
+     - +0.264
+     - 0
+     - +0.114 (60 ps)
+     - 0
+     - 0
+     - 3.07
+   * - `Whole sign-off from a clean checkout <clean_signoff.rst>`_, base
+     - 171,694
+     - sign-off, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 3.06
+   * - `Whole sign-off from a clean checkout <clean_signoff.rst>`_, ECO
+     - 171,694
+     - sign-off, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.102 (60 ps)
+     - 0
+     - 0
+     - 3.07
 
-The routed layout of the second sign-off run:
+The routed base layout of the clean sign-off run:
 
 .. image:: capon_routed.png

@@ -1,0 +1,92 @@
+Integration notes
+=================
+
+The block is delivered as a hardened macro in two revisions, built from the
+same RTL and the same base layout. The base revision meets the
+specification's base targets. The ECO revision adds a scripted repair of the
+routed base layout for 60 ps of hold uncertainty and 0.75 ns of transition on
+every net (doc/eco.rst). Both have the same outline, pins, SRAM placement,
+clock tree and scan order, so either can be dropped into the same slot of the
+SoC floorplan.
+
+Views
+-----
+
+``make handoff`` writes each revision's views to ``build/handoff/base`` and
+``build/handoff/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - capon.gds
+     - the layout, standard cells and SRAMs merged
+   * - capon.lef
+     - abstract: outline, pins, and blockages of the routing layers
+   * - capon_slow.lib, capon_typ.lib, capon_fast.lib
+     - timing model of the block at 1.08 V 125 C, 1.2 V 25 C and 1.32 V
+       -40 C (SRAMs at -55 C), each written in a session with only that
+       corner loaded
+   * - capon.v, capon_pg.v
+     - the netlist, without and with supply connections
+   * - capon_slow.spef, capon_typ.spef, capon_fast.spef
+     - parasitics extracted with the kit's OpenRCX rules, scaled by 1.17 and
+       0.83 for the slow and fast corners
+   * - capon.sdc
+     - the functional constraints as timed, with every port budget resolved
+       to a reference pin
+
+The timing models are written from the constraints without their driving
+cells and with no output load, so that the SoC's own drivers and loads apply.
+The model leaves out path exceptions that name -through or -to points, which
+can only make it tighter than the block. Every figure that involves an SRAM
+rests on the kit's Liberty views of the macros.
+
+Placement in the SoC
+--------------------
+
+The die is 5,328.48 x 1,217.16 um. Snapshot pins are on the west edge, pixel
+pins on the east edge, and the AHB-Lite pins, hclk and hresetn on the north
+edge above the east band. clk, rst_n and the test pins are on the south edge
+of the same band. Signal pins are on Metal3 (west and east) and Metal4 (north
+and south). The block routes its signals on Metal2 to Metal5 and its grid on
+Metal1, Metal5, TopMetal1 and TopMetal2, and the abstract blocks each of these
+layers wherever the block uses it, so the top should route no signal across
+the block.
+
+VDD and VSS are the TopMetal2 straps of the block's grid, 2.2 um wide at a
+75.6 um pitch. The top must connect every strap. The static drop that sign-off
+reads assumes that the block is fed at all of its TopMetal2 straps.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - clk
+     - 130 MHz, 230 ps of setup uncertainty and 40 ps of hold uncertainty
+       (60 ps for the ECO revision)
+   * - hclk
+     - 50 MHz, asynchronous to clk
+   * - rst_n
+     - asserted asynchronously, at least 100 ns low, released at any time
+   * - hresetn
+     - released synchronously to hclk, at least 60 hclk cycles low
+   * - scan_en, test_mode
+     - held low in functional operation; both high for scan shift, with clk
+       and hclk driven in phase at up to 25 MHz
+
+The port budgets (snapshot 3.1 ns, pixel 3.5 ns, AHB-Lite 11 ns) are counted
+from the mean clock arrival at the block's registers, as the sign-off command
+defines them, so the SoC's timing must include the block's clock insertion
+delay, which the timing models carry. The scan chains are 8, from scan_in[k]
+to scan_out[k]. Chain 7 begins with the fabric-domain flops, which belong to
+hclk, and passes to the core flops through a lockup latch. The chain order is
+in ``build/checks/flow_final/scan/order.txt`` after ``make own-checks``.
+
+Interfaces at the ports, the registers, reset behaviour and every case where
+requests meet are specified in doc/interface.rst.
