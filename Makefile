@@ -23,7 +23,7 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 eco: $(BUILD)/eco.def $(BUILD)/eco.gds
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capon_func.sdc constraints/capon_shift.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capon_func.sdc constraints/capon_shift.sdc tools/hooks/setup.tcl
 
 $(BUILD)/logs:
 	mkdir -p $@

@@ -18,7 +18,7 @@ set eco_report $build/reports/eco
 file mkdir $eco_report
 
 # figures of the base layout against the ECO targets
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage eco_before
 source flow/report.tcl
 
@@ -57,11 +57,7 @@ puts "eco: $frozen_nets clock nets, $frozen_cells clock drivers and $macro_outpu
 
 # repair on extracted wires
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_layers \
-    -extract_args $extraction \
-    -design_args [list -slew_margin $eco_slew_margin] \
-    -repair_args {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp} \
-    -route_args [list -output_drc $eco_report/drc.rpt]
+repair_on_routes_frozen $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction $eco_report/drc.rpt
 
 filler_placement $fill_masters
 global_connect
@@ -72,6 +68,6 @@ write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage eco
 source flow/report.tcl

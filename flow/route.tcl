@@ -21,13 +21,13 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_dr
 # the estimates before routing give the clock wires more delay than extraction finds, so an SRAM
 # leads the registers of its own lane by less once routed, and its inputs need hold padding here
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -route_args [list -output_drc $build/reports/route/drc.rpt]
+repair_on_routes $setup_margin $hold_margin $extraction $build/reports/route/drc.rpt
 
 # hold on extracted wires
 # the repair above weighs each round as a whole and can take back all of its hold padding when a
 # few of its cells pass a limit, which left SRAM inputs at 0.011 ns on one layout, so hold is
 # padded once more here and the changed nets routed again
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -46,13 +46,13 @@ foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
-set faults [check_wiring]
+set faults [wiring_faults]
 set figures [open $build/reports/route/route.txt w]
 puts $figures "unrouted $unrouted"
 puts $figures "wiring_faults $faults"
 close $figures
 
 # timing on extracted wires, after the database is written, since extraction drops the router's patches
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 set stage route
 source flow/report.tcl
