@@ -92,11 +92,11 @@ base layout and the 3% goal judged::
    SIGNOFF PASS capon-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The own checks passed on the ECO layout as on the base layout, and so did the
-ECO's two checks::
+ECO's two checks. The equivalence proof of the ECO layout's netlist against
+the base layout's ended equivalent (exit 0)::
 
    ok    4214 hold cells (^hold\d+$), 35051 um2 of 3065113 um2 standard-cell area: 1.144%, under 2%
    sram placement: 14 macros compared, 0 differences
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 The figures before the ECO come from the base layout judged with the ECO
 configuration (``-D layout=final --only electrical,slack``, run afterwards on

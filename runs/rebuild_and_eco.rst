@@ -52,12 +52,11 @@ routed repair ended at +0.011 ns, on an input of steering SRAM 0 at the slow
 corner, where the SRAM's hold time is 0.985 ns::
 
    u_steer_mem.g_mem[0].u_sram.u_macro/A_BM[56]   2.249   2.260   0.011 (MET)
-   [INFO RCX-0912] Round 1 undone: what it won weighs less than what it lost ...
-   [INFO RCX-0996] 3064 cells brought the worst end next to no nearer to -hold_margin.
 
-The repair inserted 3,064 hold cells, took back the 1,023 that a round had
+The repair inserted 3,064 hold cells, took back the 1,023 that the round had
 pushed past a limit, among them the one on that input, and then undid the
-whole round. Plain hold repair on the same extracted wires, followed by an
+whole round, because its worst hold end had not moved (the repair's log lines
+are in tools/logs/route_repair_undo.txt). Plain hold repair on the same extracted wires, followed by an
 incremental global route and a detailed route, reached +0.134 ns with no
 transition violation. The route stage now runs that pass after the routed
 repair.
