@@ -7,7 +7,10 @@ the base layout to GDS, ran the ECO on it and merged its GDS, and then ran the
 sign-off command and the project's own checks on each revision, and the ECO's
 SRAM placement and equivalence checks. The base layout was identical to the
 one built in the working tree at the same commit (the same final DEF,
-checksum 870814f4), so the flow repeats exactly at eight threads. The flow took
+checksum 870814f4), so the flow repeats exactly at eight threads. After commit 436d342, which calls
+the layout tool's own commands through procedures in tools/, the working tree
+rebuilt the route stage, the final layout and the ECO, and their DEFs were
+again identical to this run's (route 88be8e02, final 870814f4, ECO 9068d2d7). The flow took
 about 8 minutes, the base sign-off 39 minutes, its own checks 7 minutes and
 the ECO sign-off 43 minutes, and the
 ECO's own, SRAM placement and equivalence checks 9 minutes.
