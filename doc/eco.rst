@@ -79,7 +79,9 @@ Script
 #. Write ``eco.odb``, ``eco.def`` and ``eco.v``, and report the result
    (``build/flow/reports/eco``).
 
-The settings are in ``eco/settings.tcl``. ``make eco`` runs the script and
+The settings are in ``eco/settings.tcl``. The routed repair is reached
+through the procedure ``repair_on_routes_frozen``, which the layout tool's
+setup hook defines (tools/README.rst). ``make eco`` runs the script and
 merges the GDS. ``make eco-equiv`` proves the ECO layout's netlist equal to
 the base layout's, with scan_en held low and without the scan outputs.
 
