@@ -185,12 +185,40 @@ killed before this run by the ``reset_sweep`` reads less than 35 ns after
 rst_n rises (runs/rebuild_and_eco.rst).
 
 
-Not run
--------
+Run by hand, outside make signoff
+---------------------------------
 
-The kit's extra DRC rules are left out of both runs (``[decks] extra_rules =
-false``), because they run on one core and take longer than the rest of the
-run. The kit's antenna deck with the diode credit taken away, the stricter
-reading that the sign-off command's notes describe, was run once by hand on
-the base GDS (56 minutes) and reported no marker in any of its categories. It
-is not part of ``make signoff``.
+The kit's extra DRC rules are left out of both sign-off runs (``[decks]
+extra_rules = false``), because they run on one core and take longer than the
+rest of the run. Three further runs of the kit's decks were made by hand on the
+GDS of this run's layouts, which the working tree rebuilt byte for byte. They
+are not part of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - layout
+     - time
+     - result
+   * - the kit's antenna deck with the diode credit taken away, the stricter
+       reading that the sign-off command's notes describe
+     - base
+     - 56 min
+     - no marker
+   * - the same
+     - ECO
+     - 55 min
+     - no marker
+   * - the kit's full DRC runner with its extra rules, density left out, in
+       six parts
+     - base
+     - 37 tables in 66 min; the extra-rule table had not ended after 2 h
+     - 5,632 markers of metal1_pin_Offgrid, all on Metal1 pin shapes inside
+       the kit's SRAM cells (RM_IHPSG13_1P_BLDRV, RSC_IHPSG13_CBUFX8 and
+       others), none in the block's own cells or wiring; no marker in the
+       other 36 tables. The extra-rule table (sg13g2_maximal) was still running
+       when the work landed, so its result is unknown
+
+The off-grid shapes lie at 1 nm positions in the SRAMs' own GDS, so they come
+with the kit's macros and no change to the block removes them.
