@@ -71,9 +71,10 @@ load_ff = 10.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# outline fixed at RTL freeze from 56% utilization: 5328.48 x 1217.16 um (the 7 mm2 bound is met within it)
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6486000
 
 # imaging time of one gate, from the workload run's FIGURE gate_cycles
 [[goal]]
