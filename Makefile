@@ -139,8 +139,8 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
 	$(MAKE) own-checks || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
-	$(MAKE) eco-frozen eco-equiv || status=1; \
+	$(MAKE) -k eco-frozen eco-equiv eco-targets || status=1; \
 	exit $$status
 
 ci: $(BUILD)/$(LAST_STAGE).odb
-	$(MAKE) -k slack routing early check equiv eco-frozen eco-equiv
+	$(MAKE) -k slack routing early check equiv eco-frozen eco-equiv eco-targets

@@ -68,3 +68,12 @@ $(CHECK_DIR)/scan/chains.txt: $(CHECK_DEF) scripts/scan_chains.py
 # the netlist is no prerequisite, so that a check never starts a layout stage
 scan-shift: $(CHECK_DIR)/scan/chains.txt tb/scan/scan_tb.sv
 	$(call scan_shift,$(CHECK_NETLIST),$<,$(CHECK_DIR)/scan/shift.log)
+
+# the ECO targets bind through the ECO constraints alone, since the locked limits set the base's
+# 40 ps and 1.2 ns first; the layout is no prerequisite, so that the check never starts the ECO
+ECO_CONFIG ?= signoff/capon_eco.toml
+ECO_DEF ?= build/flow/eco.def
+.PHONY: eco-targets
+eco-targets:
+	python3 scripts/check_eco_targets.py --config $(ECO_CONFIG) --def $(ECO_DEF) \
+		--hold-uncertainty 0.06 --max-transition 0.75 --work build/checks/eco_targets

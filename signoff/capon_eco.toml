@@ -50,3 +50,17 @@ reason = "the ECO repairs transition and hold on the routed base layout with its
 figure = "eco_changed_pct"
 value = "(cells_added + cells_resized + cells_moved) * 100.0 / placed_cells"
 max = 3
+
+# the locked limits bind 40 ps and 1.2 ns first, so neither loosened file fails a check of the
+# command; the own check that reads the ECO constraints as the timing runs do must catch both
+[[fault]]
+patch = "tests/faults/eco_hold_uncertainty.patch"
+command = "make eco-targets"
+says = "fail hold uncertainty"
+needs = ["build/flow/eco.def"]
+
+[[fault]]
+patch = "tests/faults/eco_max_transition.patch"
+command = "make eco-targets"
+says = "fail max transition"
+needs = ["build/flow/eco.def"]
