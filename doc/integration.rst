@@ -5,7 +5,7 @@ The block is delivered as a hardened macro in two revisions, built from the
 same RTL and the same base layout. The base revision meets the
 specification's base targets. The ECO revision adds a scripted repair of the
 routed base layout for 60 ps of hold uncertainty and 0.75 ns of transition on
-every net (doc/eco.rst). Both have the same outline, pins, SRAM placement,
+every net, as the ECO revision's document describes. Both have the same outline, pins, SRAM placement,
 clock tree and scan order, so either can be dropped into the same slot of the
 SoC floorplan.
 
@@ -39,9 +39,41 @@ Views
 
 The timing models are written from the constraints without their driving
 cells and with no output load, so that the SoC's own drivers and loads apply.
-The model leaves out path exceptions that name -through or -to points, which
-can only make it tighter than the block. Every figure that involves an SRAM
-rests on the kit's Liberty views of the macros.
+Every figure that involves an SRAM rests on the kit's Liberty views of the
+macros.
+
+Corners and path exceptions
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners
+   * - capon_slow.lib, capon_typ.lib, capon_fast.lib
+     - one each, written in a session with only that corner's cells, SRAMs and
+       parasitics loaded
+   * - capon_slow.spef, capon_typ.spef, capon_fast.spef
+     - one each
+   * - capon.sdc
+     - none (functional mode, read at every corner)
+   * - capon.gds, capon.lef, capon.v, capon_pg.v
+     - none
+
+Each model is timed in functional mode only. Scan shift is timed inside the
+block by its own shift constraints, and the SoC times the scan ports at the
+tester's rate.
+
+The functional constraints hold two kinds of path exception. Those that start
+at rst_n (a bound of one core period and no hold check) are carried into the
+models, where rst_n has a setup arc to clk and no hold arc. Those that name
+-to points (the first synchronizer stages in the register bridge and the
+register block, the held request and answer registers, and the lockup latch
+of chain 7) all lie between registers of the block, and a boundary model
+holds no such path, so the models leave them out. No path between an SoC
+register and a block port passes through any of them, so the SoC's top level
+needs none of these lines. The ECO revision's models carry its 0.75 ns
+transition limit at the ports, where the base revision's carry 1.2 ns.
 
 Placement in the SoC
 --------------------
