@@ -219,7 +219,7 @@ ECO revision
 ``make signoff`` runs the own checks a second time on the ECO layout
 (``CHECK_DEF=build/flow/eco.def``, results in ``build/checks/flow_eco``), with
 the same limits, since the clock slew and hold-buffer targets are the same in
-both revisions. Two checks belong to the ECO alone.
+both revisions. Three checks belong to the ECO alone.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +238,24 @@ both revisions. Two checks belong to the ECO alone.
        register, with scan_en held low and the scan outputs taken off both
      - equivalent
      - the equivalence tool, as in ``make equiv``
+   * - ``eco-targets``
+     - hold uncertainty of every clock and every transition limit, from each
+       mode's constraints read in a timing session of its own in the order
+       that the ECO configuration lists them, after the tree is built
+     - at least 60 ps, at most 0.75 ns
+     - check_eco_targets.py, eco_constraints.tcl
 
 ``check_eco_frozen.py`` was seen to fail on the base DEF with the real
 covariance SRAM of lane 0 moved up by 10 database units (0.01 um): one
 difference reported, exit 1.
+
+``eco-targets`` is the only check that holds the ECO's own targets, because
+the locked limits that the ECO configuration includes bind 40 ps and 1.2 ns
+first, and the sign-off command's constraint and electrical checks passed on
+the ECO layout with the ECO constraints loosened to 40 ps of hold uncertainty
+and, in a second run, to 1.2 ns of transition. The check failed on each of
+these two files, on every clock and in both modes, and the ECO configuration
+keeps both as faults that it must catch.
 
 Not covered
 -----------

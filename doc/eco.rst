@@ -38,6 +38,15 @@ Every other target is the base revision's. The ECO constraints
 the ECO script and in sign-off, and set only the hold uncertainty of every
 clock and the transition limit of the design.
 
+The sign-off command does not hold these two targets. The ECO configuration
+includes the specification's locked limits, whose 40 ps and 1.2 ns bind first,
+so its constraint and electrical checks would pass with the ECO constraints
+loosened back to the base revision's. The own check ``make eco-targets``
+therefore reads each mode's constraints as the ECO's timing runs read them and
+fails on a clock with less than 60 ps of hold uncertainty or on a transition
+limit over 0.75 ns. Both loosened files are kept as faults of the ECO
+configuration, which its faults check must see caught.
+
 What is frozen
 --------------
 
