@@ -167,3 +167,53 @@ Found during implementation
        register files, a 19-entry lane register file, one squarer a lane. The
        planned size is corrected in the specification's budgets.
      - trial synthesis runs (runs/)
+
+Release reading
+---------------
+
+A reading of the tree for release 1.0 found the following. None of them asked
+for a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - The ECO configuration includes the locked limits, whose clock entries
+       (40 ps of hold uncertainty) and transition bar (1.2 ns) bind first, so
+       the ECO's own 60 ps entries are never read and a transition bar can't
+       be set a second time. With the ECO constraints loosened to 40 ps or to
+       1.2 ns, the sign-off command's constraint and electrical checks still
+       pass, so the ECO targets rested on its constraint file alone.
+     - high
+     - An own check (``make eco-targets``) reads each mode's constraints as
+       the ECO's timing runs read them and fails on a clock with less than
+       60 ps of hold uncertainty or a transition limit over 0.75 ns. The ECO
+       configuration plants both loosened files as faults that this check
+       must catch.
+     - the faults check of the ECO sign-off (2 of 2 caught); ``make
+       signoff`` and CI run the check
+   * - Nine mutant survivors (0, 1, 13, 24 of the 30-draw, 96, 97, 98, 105,
+       109 in control) have no test that kills them.
+     - low
+     - No short run of the testbench was found to reach any of them. Each is
+       listed with its reading in the release record. None is proved.
+     - the mutant check (26 of 30, 15 of 20)
+   * - CI checked only for make and python3, while the build also needs
+       NumPy, KLayout's Python module, Verilator, the kit and the
+       machine-installed tools.
+     - medium
+     - .ci/run checks every command and Python module before the build,
+       installs what has a package and stops with a line that names the
+       rest.
+     - a CI run from a clean clone with an empty HOME
+   * - The kit's extra DRC rules had not been run to the end.
+     - medium
+     - The extra-rule table was run once by hand on the release GDS of the
+       base revision. It ended after 3 h 31 min with 4 markers of rule M2.c1,
+       all inside the row decoder of the kit's dual-port SRAM, which are the
+       kit's.
+     - the run by hand in the release record
