@@ -200,7 +200,25 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.07
+   * - `Release 1.0 <release_1_0.rst>`_, base
+     - 171,694
+     - sign-off, release bars, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.122
+     - 10 on Metal2 at global route, 0 after
+     - 0
+     - 3.06
+   * - `Release 1.0 <release_1_0.rst>`_, ECO
+     - 171,694
+     - sign-off, release bars, SIGNOFF PASS
+     - +0.161
+     - 0
+     - +0.102 (60 ps)
+     - 0
+     - 0
+     - 3.07
 
-The routed base layout of the clean sign-off run:
+The routed base layout of the release run:
 
 .. image:: capon_routed.png
