@@ -1,6 +1,13 @@
 BUILD := build/flow
 THREADS := 8
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# two RTL revisions: the layouts of record implement design_record.json, and the changed revisions
+# (the error interrupt, a metal-only change on them) design.json, which defines CAPON_ERR_IRQ
+DESIGN := design_record.json
+CHANGE_DESIGN := design.json
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+design_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("defines") or []))')
+RTL_FILES := $(call design_files,$(DESIGN))
+RTL_DEFINES := $(call design_defines,$(DESIGN))
 SIGNOFF := signoff/capon.toml
 ECO_SIGNOFF := signoff/capon_eco.toml
 # --record after a change that moves the recorded figures
@@ -28,8 +35,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl constraints/capo
 $(BUILD)/logs:
 	mkdir -p $@
 
-$(BUILD)/synth.v: $(RTL_FILES) constraints/capon_func.sdc tools/synth.tcl | $(BUILD)/logs
-	$(synthesize)
+$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN) constraints/capon_func.sdc tools/synth.tcl | $(BUILD)/logs
+	$(call synthesize,$(BUILD),$(RTL_FILES),$(RTL_DEFINES))
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_COMMON)
 	$(call layout,floorplan,netlist)

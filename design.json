@@ -31,6 +31,7 @@
   "more_resets": [
     {"port": "hresetn", "active": "low", "sync": false}
   ],
+  "defines": ["CAPON_ERR_IRQ"],
   "bench": {
     "top": "capon_tb",
     "files": ["tb/capon_tb.sv"],

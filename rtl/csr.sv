@@ -65,6 +65,10 @@ module csr #(
   logic [4:0]  sticky_clear;
   logic [4:0]  sticky_set;
   logic [15:0] frames;
+`ifdef CAPON_ERR_IRQ
+  // CTRL.ERR_IRQ_EN, the error interrupt's enable (release 1.1, a metal-only change)
+  logic        cfg_err_irq_en;
+`endif
 
   sync_2ff u_req_sync (
     .clk  (clk),
@@ -112,6 +116,9 @@ module csr #(
       REG_CTRL: begin
         reg_rdata[1] = cfg_cont;
         reg_rdata[2] = cfg_irq_en;
+`ifdef CAPON_ERR_IRQ
+        reg_rdata[3] = cfg_err_irq_en;
+`endif
       end
       REG_STATUS: begin
         reg_rdata[0]   = st_busy;
@@ -231,6 +238,17 @@ module csr #(
     end
   end
 
+`ifdef CAPON_ERR_IRQ
+  // written like CONT and IRQ_EN, so the write that sets START sets it too
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_err_irq_en <= 1'b0;
+    end else if (reg_write && offset == REG_CTRL) begin
+      cfg_err_irq_en <= hs_wdata[3];
+    end
+  end
+`endif
+
   // sticky status, an event wins over a clear in the same cycle
   assign sticky_set   = {ev_zero_norm, ev_zero, ev_clamp, ev_stream_err, ev_done};
   assign sticky_clear = (reg_write && offset == REG_STATUS) ? hs_wdata[6:2] : 5'd0;
@@ -255,7 +273,11 @@ module csr #(
     if (!rst_n) begin
       irq_src <= 1'b0;
     end else begin
+`ifdef CAPON_ERR_IRQ
+      irq_src <= (sticky[0] & cfg_irq_en) | (sticky[1] & cfg_err_irq_en);
+`else
       irq_src <= sticky[0] & cfg_irq_en;
+`endif
     end
   end
 

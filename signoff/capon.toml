@@ -1,5 +1,5 @@
 include = ["signoff/capon.limits.toml", "signoff/capon_common.toml"]
-design = "design.json"
+design = "design_record.json"
 patience = 4
 
 [[mode]]
