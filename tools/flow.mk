@@ -8,9 +8,11 @@ SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist 
 SLOW_LIBS := $(STDCELL_SLOW) $(foreach m,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM_LIB)/$(m)_slow_1p08V_125C.lib) $(KIT_SRAM_LIB)/$(m)_slow_1p08V_125C.lib))
 
 # synthesis: gatesyn at the slow corner, from a copy of the RTL that equivalence later reads too
+#  $(call synthesize,OUT_DIR,RTL_FILES,DEFINES)
 RTL_COPY = $(addprefix $(BUILD)/rtl_copy/,$(RTL_FILES))
-synthesize = rm -rf $(BUILD)/rtl_copy && mkdir -p $(BUILD)/rtl_copy && cp --parents $(RTL_FILES) $(BUILD)/rtl_copy/ && \
-	gatesyn tools/synth.tcl $(BUILD) $(THREADS) $(RTL_COPY) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+synthesize = rm -rf $(1)/rtl_copy && mkdir -p $(1)/rtl_copy $(1)/logs && cp --parents $(2) $(1)/rtl_copy/ && \
+	SYNTH_DEFINES="$(3)" gatesyn tools/synth.tcl $(1) $(THREADS) $(addprefix $(1)/rtl_copy/,$(2)) > $(1)/logs/synth.log 2>&1 \
+	|| { tail -20 $(1)/logs/synth.log; exit 1; }
 
 # layout: laypnr runs one flow/ script, from FLOW_INPUT (a database or "netlist")
 layout = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_HOOKS=tools/hooks \
@@ -32,7 +34,7 @@ equiv_common = "verilog_design1_top: capon" "verilog_design2_top: capon" "libert
 	"clock: [clk, hclk]" "control_rule: off" "reset: {rst_n: 0, hresetn: 0}" "reset_cycles: 4" \
 	"unset_registers: chosen_after_reset" "threads: $(THREADS)" "budget_wall_s: 900" "report_json: report.json"
 equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in && \
-	gatesyn ref --top capon $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_COPY) \
+	gatesyn ref --top capon $(foreach d,$(RTL_DEFINES),-D $(d)) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_COPY) \
 		> $(BUILD)/logs/equiv_ref.log 2>&1 && \
 	cp $(BUILD)/synth.v $(EQUIV_DIR)/rtl/in/capon.v && cp -r $(BUILD)/hints $(EQUIV_DIR)/rtl/in/hints && \
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/capon.v', 'in/ref.v.boxes']" \

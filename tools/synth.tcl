@@ -37,7 +37,12 @@ set_register_policy keep
 set_keep_registers
 
 set_reset_inputs {rst_n hresetn}
-read_rtl -top capon $sources
+# the RTL revision's defines, from its design description
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top capon {*}$defines $sources
 read_sdc -read_dir /opt/signoff constraints/capon_func.sdc
 
 # clock gates
