@@ -41,7 +41,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(DESIGN) constraints/capon_func.sdc tools/synth.
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_COMMON)
 	$(call layout,floorplan,netlist)
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 	$(call layout,place,$<)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl

@@ -21,6 +21,9 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# spares go in before the chains are stitched, which take their flops by location
+source flow/spares.tcl
+
 # the constraints are read again, since they name the lockup latch that stitching adds
 source flow/scan_stitch.tcl
 read_constraints
@@ -33,6 +36,11 @@ set_clock_latency -0.7 $sram_clocks
 
 # repair and legalize
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# the spares stood fixed on their grid through the placement above, and are legalized with the rest
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 
 # the legalizer takes a partial blockage for a full one, so the sparse areas go once the
 # placer has spread the cells

@@ -49,6 +49,14 @@ set scan_bin_width 60.0
 set place_density 0.68
 set place_seed 1
 
+# spare cells
+# 200 um over the standard cells and 100 um over the control units, where late changes are likeliest
+set spare_pitch 200.0
+set spare_control_pitch 100.0
+set spare_control_units {u_csr|u_ahb_bridge|u_frame_seq}
+set spare_clearance 15.0
+set spare_model_flop {u_csr.irq_src$_DFF_PP0_}
+
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
