@@ -17,6 +17,16 @@ def clock_names(text):
     return [name for name in re.split(r"[\s{}\[\]]+", text) if name]
 
 
+def configured_modes(path):
+    """Modes of a configuration and of the files it includes, the included ones first."""
+    table = tomllib.loads(path.read_text())
+    included = table.get("include", [])
+    modes = []
+    for name in [included] if isinstance(included, str) else included:
+        modes.extend(configured_modes(Path(name)))
+    return modes + table.get("mode", [])
+
+
 def read_constraints(path):
     clocks = []
     hold = {}
@@ -68,7 +78,7 @@ def main():
     if not args.def_file.is_file():
         print(f"fail layout: {args.def_file} is missing")
         return 1
-    modes = tomllib.loads(args.config.read_text()).get("mode", [])
+    modes = configured_modes(args.config)
     if not modes:
         print(f"fail modes: {args.config} names no mode")
         return 1

@@ -1,4 +1,4 @@
-include = ["signoff/capon.limits.toml", "signoff/capon_common.toml"]
+include = ["signoff/capon.limits.toml", "signoff/capon_common.toml", "signoff/capon_eco_targets.toml"]
 design = "design_record.json"
 name = "capon-eco"
 patience = 4
@@ -6,34 +6,6 @@ patience = 4
 # -D layout=final judges the base layout against the ECO targets, for the figures before the ECO
 [vars]
 layout = "eco"
-
-# ECO revision targets: 60 ps of hold uncertainty on every clock, and 0.75 ns of transition on
-# every net, which the ECO constraints set on top of each mode's own
-[[timing.clock]]
-name = ["clk"]
-modes = ["func"]
-period_ns = 7.692
-uncertainty_ns = [0.06, 0.23]
-
-[[timing.clock]]
-name = ["hclk"]
-modes = ["func"]
-period_ns = 20.0
-uncertainty_ns = [0.06, 0.23]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["shift"]
-period_ns = 40.0
-uncertainty_ns = [0.06, 0.23]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/capon_func.sdc", "eco/capon_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/capon_shift.sdc", "eco/capon_eco.sdc"]
 
 [files]
 synth = "build/flow/synth.v"
