@@ -31,14 +31,20 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 
 # layout views
-if {$::env(FLOW_INPUT) eq "netlist"} {
+proc read_views {} {
     read_lef [view lef sg13g2_tech.lef]
     read_lef [view lef sg13g2_stdcell.lef]
-    foreach macro $macro_masters {
+    foreach macro $::macro_masters {
         read_lef [view lef $macro.lef]
     }
+}
+if {$::env(FLOW_INPUT) eq "netlist"} {
+    read_views
     read_verilog $build/synth.v
     link_design $design
+} elseif {[file extension $::env(FLOW_INPUT)] eq ".def"} {
+    read_views
+    read_def $::env(FLOW_INPUT)
 } else {
     read_db $::env(FLOW_INPUT)
 }
