@@ -103,7 +103,7 @@ $(HANDOFF)/%/capon.gds: $(BUILD)/final.gds $(BUILD)/eco.gds
 
 handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 
-picture: runs/capon_placed.png runs/capon_routed.png
+picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png
 
 # drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
@@ -113,6 +113,11 @@ runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
 runs/capon_routed.png: $(BUILD)/final.def scripts/picture.tcl
 	DEF=$< PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	magick $(BUILD)/routed.png -resize 1200x -colors 32 $@
+
+# spare clusters over the SRAMs, from the base layout
+runs/capon_spares.png: $(BUILD)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $< --svg $(BUILD)/spares.svg
+	magick -font DejaVu-Sans $(BUILD)/spares.svg $@
 
 # checks
 early: $(BUILD)/place.odb

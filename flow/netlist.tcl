@@ -8,7 +8,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # unused spares
-# a spare whose outputs reach only scan inputs is taken off the copy, since the proofs refuse a
+# a spare whose outputs reach only scan inputs, through buffers and inverters at most, is taken off the copy, since the proofs refuse a
 # register that nothing reads. Its chain neighbours are joined past it, and tie cells left with no
 # load go too. A spare that a change has put to use stays and is proved like any other cell.
 proc only_scan {net driver} {
@@ -16,8 +16,8 @@ proc only_scan {net driver} {
     foreach load [$net getITerms] {
         if {$load eq $driver || [[$load getMTerm] getName] eq "SCD"} continue
         set cell [$load getInst]
-        if {![regexp {^sg13g2_(buf|dly)} [[$cell getMaster] getName]]} { return 0 }
-        set output [$cell findITerm X]
+        if {![regexp {^sg13g2_(buf|dly|inv)} [[$cell getMaster] getName]]} { return 0 }
+        set output [$cell findITerm [expr {[string match sg13g2_inv* [[$cell getMaster] getName]] ? "Y" : "X"}]]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         if {![only_scan [$output getNet] $output]} { return 0 }
     }
@@ -29,6 +29,12 @@ proc spare_in_use {inst} {
         if {![only_scan [$iterm getNet] $iterm]} { return 1 }
     }
     return 0
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 set removed 0
 foreach inst [$block getInsts] {

@@ -21,7 +21,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_dr
 # the estimates before routing give the clock wires more delay than extraction finds, so an SRAM
 # leads the registers of its own lane by less once routed, and its inputs need hold padding here
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_on_routes $setup_margin $hold_margin $extraction $build/reports/route/drc.rpt
+repair_on_routes $route_setup_margin $hold_margin $extraction $build/reports/route/drc.rpt
 
 # hold on extracted wires
 # the repair above weighs each round as a whole and can take back all of its hold padding when a

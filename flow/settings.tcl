@@ -68,6 +68,10 @@ set sram_lead_min 0.55
 
 # timing repair
 set setup_margin 0.05
+# sign-off reads setup up to 0.14 ns worse than the flow's nominal extraction of the same routed layout
+# (0.14, 0.10 and 0.06 ns on three layouts), since it raises capacitance by 12% and counts 20 ohm a
+# via, so the routed repair keeps 0.15 ns
+set route_setup_margin 0.15
 set hold_margin 0.1
 set dont_use {sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr_1 sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
 

@@ -29,4 +29,8 @@ lefdef.macro_layout_files = [view("gds", "sg13g2_stdcell.gds")] + [view("gds", n
 
 layout = pya.Layout()
 layout.read(def_file, options)
-layout.write(gds_file)
+
+# no time stamps, so that a layout streams to the same bytes every time
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
