@@ -89,7 +89,8 @@ Ports
      - out
      - 1
      - hclk
-     - frame-done interrupt, level, high while STATUS.DONE and CTRL.IRQ_EN are set
+     - interrupt, level, high while STATUS.DONE and CTRL.IRQ_EN are set, or
+       STATUS.STREAM_ERR and CTRL.ERR_IRQ_EN are set
    * - scan_en
      - in
      - 1
@@ -267,7 +268,8 @@ a read-only bit, is ignored and gets OKAY.
      - RW
      - 0
      - 0 START (write 1 to start a frame, reads 0), 1 CONT (continuous
-       frames), 2 IRQ_EN
+       frames), 2 IRQ_EN, 3 ERR_IRQ_EN (only in the revision with
+       CAPON_ERR_IRQ)
    * - 0x08
      - STATUS
      - RO, W1C
@@ -304,10 +306,11 @@ Other offsets in 0x0000 to 0x00FF get ERROR. A write takes effect in the core
 before its OKAY response, so a read that follows returns the new value.
 
 A write of 1 to CTRL.START starts a frame if STATUS.BUSY is clear and is
-ignored while a frame runs. The same write also sets CONT and IRQ_EN, so START
-is written together with the values intended for both. With CONT set, the next frame starts as soon as a frame
+ignored while a frame runs. The same write also sets CONT, IRQ_EN and
+ERR_IRQ_EN, so START is written together with the values intended for all
+three. With CONT set, the next frame starts as soon as a frame
 is done, and clearing CONT lets the running frame finish and starts no
-other. IRQ_EN takes effect at once.
+other. IRQ_EN and ERR_IRQ_EN take effect at once.
 
 WIN_START, PULSES and LOAD are read by the core when a frame starts. A write
 while a frame runs is visible on a read at once and applies from the next
@@ -322,11 +325,25 @@ leaves its bit set.
 Interrupt
 ~~~~~~~~~
 
-irq is high while STATUS.DONE and CTRL.IRQ_EN are both set. It is
-synchronized into hclk and registered, so it follows a change of either bit
-within 4 hclk cycles of the OKAY of the write that makes it (or of the frame's
-end, for DONE). irq is low during a fabric reset and for 3 hclk cycles after
-it.
+irq is high while STATUS.DONE and CTRL.IRQ_EN are both set, or
+STATUS.STREAM_ERR and CTRL.ERR_IRQ_EN are both set, so the host can learn of
+a snapshot-stream error without polling STATUS. The interrupt source is one
+register in the core. It is synchronized into hclk and registered, so irq
+follows a change of any of the four bits within 4 hclk cycles of the OKAY of
+the write that makes it. When an event sets a bit, the bound runs from the
+frame's end for DONE, and for STREAM_ERR from the clk edge at which the
+snap_sop beat that causes the error is accepted.
+
+irq is low during a fabric reset and for 3 hclk cycles after it. The fabric
+reset leaves CTRL and STATUS as they are, so irq then follows them again and
+is high within 4 hclk cycles of hresetn rising if either condition holds. A
+core reset clears both enables and every sticky bit, so irq falls within 4
+hclk cycles of rst_n falling.
+
+CTRL.ERR_IRQ_EN exists only in the RTL revision built with the define
+CAPON_ERR_IRQ, which the changed revisions of release 1.1 implement. Without
+the define CTRL bit 3 is reserved, so it reads 0 and ignores writes, and
+STREAM_ERR raises no interrupt.
 
 Steering memory
 ---------------
@@ -450,7 +467,7 @@ Concurrent requests
      - the lane gets the old or the new element (see the steering memory)
    * - register write while a frame runs
      - WIN_START, PULSES and LOAD apply from the next frame, CONT at the end of
-       the running frame and IRQ_EN at once
+       the running frame, IRQ_EN and ERR_IRQ_EN at once
    * - write of 1 to START while STATUS.BUSY is set
      - ignored
    * - write of 1 to a sticky STATUS bit and its event in the same cycle

@@ -63,6 +63,9 @@ division). A gate snapshot is the 8 beats of one gate.
 Beats of gates past the window are consumed and dropped until the next
 ``snap_sop``. A pulse with more than 255 + 16 gates is not an error.
 
+A stream error raises ``irq`` while ``CTRL.ERR_IRQ_EN`` is set, in the RTL
+revision with the error interrupt (see RTL revisions below).
+
 Written bits
 ~~~~~~~~~~~~
 
@@ -404,8 +407,10 @@ reset.
 The handshake request and acknowledge cross through ``sync_2ff``. The held
 address, write data and read data are qualified by them and change only while
 the handshake is idle. The core-alive flag and the interrupt source are
-synchronized into ``hclk``. Every crossing path is bounded by a maximum delay of
-one core period.
+synchronized into ``hclk``. The interrupt source is one register in ``csr``,
+set from ``STATUS.DONE`` with ``CTRL.IRQ_EN`` and, only with ``CAPON_ERR_IRQ``,
+from ``STATUS.STREAM_ERR`` with ``CTRL.ERR_IRQ_EN``. Every crossing path is
+bounded by a maximum delay of one core period.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +433,23 @@ stitched by location after the first global placement. The fabric-domain
 flip-flops head chain 7 and pass to the core flip-flops through a lockup latch
 (sg13g2_dllrq_1). No chain ends on the first stage of a synchronizer. Every
 solver lane and every accumulator lane has its own clock gate.
+
+RTL revisions
+-------------
+
+Release 1.1 carries one specification change, the error interrupt
+(``CTRL.ERR_IRQ_EN``, given in the interface description), and the RTL holds
+it behind the define ``CAPON_ERR_IRQ``. The revision with the define is the
+one that the changed revisions of release 1.1 implement, and design.json
+describes it. The revision without it is the one that the layouts of record
+implement, and design_record.json describes it. In that revision CTRL bit 3
+reads 0 and ignores writes, and ``STATUS.STREAM_ERR`` raises no interrupt.
+
+The change adds about six cells to ``csr``: the enable flip-flop with its
+write enable, the OR of two ANDs that feeds the interrupt-source register, and
+bit 3 of the CTRL read. Each description has its own testbench runs. The run
+``err_irq`` tests the new bit and stands only in design.json, because it fails
+on the revision without the define.
 
 Budgets
 -------
