@@ -27,6 +27,7 @@ FRAMES = 0x1C
 CTRL_START = 1 << 0
 CTRL_CONT = 1 << 1
 CTRL_IRQ_EN = 1 << 2
+CTRL_ERR_IRQ_EN = 1 << 3
 
 STATUS_BUSY = 1 << 0
 STATUS_PROCESS = 1 << 1
@@ -139,9 +140,15 @@ def zero_steering():
 # block
 
 class CaponModel:
-    def __init__(self, lanes=6):
+    def __init__(self, lanes=6, err_irq=True):
         assert 2 <= lanes <= 8
         self.lanes = lanes
+
+        # err_irq=False is the RTL revision without CAPON_ERR_IRQ, where bit 3 is reserved
+        self.ctrl_bits = CTRL_CONT | CTRL_IRQ_EN
+        if err_irq:
+            self.ctrl_bits |= CTRL_ERR_IRQ_EN
+
         self.steering = [zero_steering() for _ in range(PIXELS)]
         self.core_in_reset = False
         self.reset()
@@ -165,7 +172,10 @@ class CaponModel:
 
     @property
     def irq(self):
-        return bool(self.status & STATUS_DONE) and bool(self.ctrl & CTRL_IRQ_EN)
+        done = bool(self.status & STATUS_DONE) and bool(self.ctrl & CTRL_IRQ_EN)
+        error = (bool(self.status & STATUS_STREAM_ERR)
+                 and bool(self.ctrl & CTRL_ERR_IRQ_EN))
+        return done or error
 
     def config(self):
         return dict(win_start=self.win_start, pulses=self.pulses,
@@ -197,7 +207,7 @@ class CaponModel:
         if offset == ID:
             value = (ID_CODE << 8) | self.lanes
         elif offset == CTRL:
-            value = self.ctrl & (CTRL_CONT | CTRL_IRQ_EN)
+            value = self.ctrl & self.ctrl_bits
         elif offset == STATUS:
             value = self.status & STATUS_STICKY
             if self.busy:
@@ -228,7 +238,7 @@ class CaponModel:
 
         offset = target[1]
         if offset == CTRL:
-            self.ctrl = data & (CTRL_CONT | CTRL_IRQ_EN)
+            self.ctrl = data & self.ctrl_bits
             if data & CTRL_START and not self.busy:
                 self.busy = True
                 self.frame_config = self.config()
@@ -247,7 +257,7 @@ class CaponModel:
         return Response(True)
 
     def start(self):
-        return self.write(CTRL, (self.ctrl & (CTRL_CONT | CTRL_IRQ_EN)) | CTRL_START)
+        return self.write(CTRL, (self.ctrl & self.ctrl_bits) | CTRL_START)
 
     def write_steering(self, pixel, vector):
         arith.check_steering(vector)

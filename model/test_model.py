@@ -574,6 +574,95 @@ def test_continuous_mode_takes_settings_at_frame_start():
         model.frame(beats)
 
 
+def stream_error_model(err_irq=True):
+    """A frame with a short first pulse, left running before its end."""
+    model = cm.CaponModel(err_irq=err_irq)
+    model.load_steering(cm.ula_steering())
+    assert model.write(cm.PULSES, 2).ok
+    return model
+
+
+def short_pulse_beats(rng):
+    pulses = random_pulses(rng, 2, 16)
+    return cm.pulse_beats(pulses[0], length=5 * 8) + cm.beat_stream(pulses)[:16 * 8]
+
+
+def test_error_interrupt_enable():
+    model = cm.CaponModel()
+    for value in (0x8, 0xE, 0x6, 0xA, 0xC, 0x0, 0xFFFFFFF8):
+        assert model.write(cm.CTRL, value).ok
+        assert model.read(cm.CTRL).data == value & 0xE
+    assert model.read(cm.STATUS).data == 0 and not model.irq
+
+    # START writes the enable with it
+    assert model.write(cm.CTRL, cm.CTRL_START | cm.CTRL_ERR_IRQ_EN).ok
+    assert model.read(cm.CTRL).data == cm.CTRL_ERR_IRQ_EN
+    assert model.read(cm.STATUS).data == cm.STATUS_BUSY
+    model.set_core_reset(True)
+    model.set_core_reset(False)
+    assert model.read(cm.CTRL).data == 0
+
+
+def test_stream_error_raises_irq_only_when_enabled():
+    rng = random.Random(20)
+    model = stream_error_model()
+    model.start()
+    result = model.frame(short_pulse_beats(rng))
+    assert result.complete and result.stream_err
+    assert model.read(cm.STATUS).data == cm.STATUS_DONE | cm.STATUS_STREAM_ERR
+
+    # each enable alone, both, and neither
+    expected = {0: False, cm.CTRL_IRQ_EN: True, cm.CTRL_ERR_IRQ_EN: True,
+                cm.CTRL_IRQ_EN | cm.CTRL_ERR_IRQ_EN: True}
+    for ctrl, irq in expected.items():
+        assert model.write(cm.CTRL, ctrl).ok
+        assert model.irq == irq
+
+    # clearing one source leaves the other
+    assert model.write(cm.STATUS, cm.STATUS_DONE).ok
+    assert model.irq
+    assert model.write(cm.CTRL, cm.CTRL_IRQ_EN).ok
+    assert not model.irq
+    assert model.write(cm.CTRL, cm.CTRL_IRQ_EN | cm.CTRL_ERR_IRQ_EN).ok
+    assert model.irq
+    assert model.write(cm.STATUS, cm.STATUS_STREAM_ERR).ok
+    assert not model.irq and model.read(cm.STATUS).data == 0
+
+    # a clean frame with only the error interrupt enabled raises none
+    assert model.write(cm.CTRL, cm.CTRL_START | cm.CTRL_ERR_IRQ_EN).ok
+    result = model.frame(cm.beat_stream(random_pulses(rng, 2, 16)))
+    assert result.complete and not result.stream_err
+    assert model.read(cm.STATUS).data == cm.STATUS_DONE
+    assert not model.irq
+
+    # a core reset clears the bit and the error
+    assert model.write(cm.STATUS, cm.STATUS_DONE).ok
+    model.start()
+    model.frame(short_pulse_beats(rng))
+    assert model.irq
+    assert model.write(cm.STATUS, cm.STATUS_DONE).ok
+    assert model.irq
+    model.set_core_reset(True)
+    model.set_core_reset(False)
+    assert not model.irq and model.read(cm.CTRL).data == 0
+
+
+def test_record_revision_has_no_error_interrupt():
+    rng = random.Random(21)
+    model = stream_error_model(err_irq=False)
+    assert model.write(cm.CTRL, 0xE).ok
+    assert model.read(cm.CTRL).data == cm.CTRL_CONT | cm.CTRL_IRQ_EN
+    assert model.write(cm.CTRL, cm.CTRL_START | cm.CTRL_ERR_IRQ_EN).ok
+    assert model.read(cm.CTRL).data == 0
+    model.frame(short_pulse_beats(rng))
+    assert model.read(cm.STATUS).data == cm.STATUS_DONE | cm.STATUS_STREAM_ERR
+    assert not model.irq
+    assert model.write(cm.CTRL, cm.CTRL_IRQ_EN | cm.CTRL_ERR_IRQ_EN).ok
+    assert model.irq
+    assert model.write(cm.STATUS, cm.STATUS_DONE).ok
+    assert not model.irq
+
+
 def test_word_layouts():
     assert arith.factor_word((-1, 1)) == 0x000001FFFFFF
     assert arith.steer_word((-2, 3)) == 0x0003FFFE
