@@ -14,10 +14,11 @@ synthesize = rm -rf $(1)/rtl_copy && mkdir -p $(1)/rtl_copy $(1)/logs && cp --pa
 	SYNTH_DEFINES="$(3)" gatesyn tools/synth.tcl $(1) $(THREADS) $(addprefix $(1)/rtl_copy/,$(2)) > $(1)/logs/synth.log 2>&1 \
 	|| { tail -20 $(1)/logs/synth.log; exit 1; }
 
-# layout: laypnr runs one flow/ script, from FLOW_INPUT (a database or "netlist")
-layout = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_HOOKS=tools/hooks \
-	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	|| { grep -E 'ERROR|Error' $(BUILD)/logs/$(1).log | tail -20; exit 1; }
+# layout: laypnr runs one flow/ script, from FLOW_INPUT (a database, a DEF or "netlist")
+#  $(call layout,SCRIPT,INPUT,OUTPUT[,BUILD_DIR])
+layout = mkdir -p $(or $(4),$(BUILD))/logs && FLOW_BUILD=$(or $(4),$(BUILD)) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_HOOKS=tools/hooks \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(or $(4),$(BUILD))/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	|| { grep -E 'ERROR|Error' $(or $(4),$(BUILD))/logs/$(1).log | tail -20; exit 1; }
 
 comma := ,
 space := $(subst ,, )
@@ -29,25 +30,27 @@ LIBERTY_LIST = [$(subst $(space),$(comma) ,$(foreach l,$(SLOW_LIBS),'$(l)'))]
 #  held low and the scan outputs taken off both, since the chains exist only in the layout
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so each proof
 # runs in the real build folder with its inputs one folder below
+#  $(call equivalence,LAYOUT_NETLIST[,SYNTH_DIR,RTL_FILES,DEFINES,PROOF_DIR]), by default the flow's own
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv_common = "verilog_design1_top: capon" "verilog_design2_top: capon" "liberty_files: $(LIBERTY_LIST)" \
 	"clock: [clk, hclk]" "control_rule: off" "reset: {rst_n: 0, hresetn: 0}" "reset_cycles: 4" \
 	"unset_registers: chosen_after_reset" "threads: $(THREADS)" "budget_wall_s: 900" "report_json: report.json"
-equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in && \
-	gatesyn ref --top capon $(foreach d,$(RTL_DEFINES),-D $(d)) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_COPY) \
-		> $(BUILD)/logs/equiv_ref.log 2>&1 && \
-	cp $(BUILD)/synth.v $(EQUIV_DIR)/rtl/in/capon.v && cp -r $(BUILD)/hints $(EQUIV_DIR)/rtl/in/hints && \
+equivalence = $(call prove,$(1),$(or $(2),$(BUILD)),$(or $(3),$(RTL_FILES)),$(if $(2),$(4),$(RTL_DEFINES)),$(or $(5),$(if $(2),$(realpath $(2))/equiv,$(EQUIV_DIR))))
+prove = rm -rf $(5) && mkdir -p $(5)/rtl/in $(5)/layout/in && \
+	gatesyn ref --top capon $(foreach d,$(4),-D $(d)) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(5)/rtl/in/ref.v $(addprefix $(2)/rtl_copy/,$(3)) \
+		> $(5)/equiv_ref.log 2>&1 && \
+	cp $(2)/synth.v $(5)/rtl/in/capon.v && cp -r $(2)/hints $(5)/rtl/in/hints && \
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/capon.v', 'in/ref.v.boxes']" \
 		$(equiv_common) "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/hints']" \
-		> $(EQUIV_DIR)/rtl/job.yaml && \
-	cp $(BUILD)/synth_netlist_without_scan.v $(EQUIV_DIR)/layout/in/golden.v && \
-	cp $(basename $(1))_without_scan.v $(EQUIV_DIR)/layout/in/capon.v && \
+		> $(5)/rtl/job.yaml && \
+	cp $(2)/synth_netlist_without_scan.v $(5)/layout/in/golden.v && \
+	cp $(basename $(1))_without_scan.v $(5)/layout/in/capon.v && \
 	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "constants: {scan_en: 0}" \
-		> $(EQUIV_DIR)/layout/job.yaml && \
+		> $(5)/layout/job.yaml && \
 	for proof in rtl layout; do \
-		( cd $(EQUIV_DIR)/$$proof && eqcheck --config job.yaml > log.txt 2>&1 ) \
-		|| { echo "equivalence: $$proof proof failed"; tail -20 $(EQUIV_DIR)/$$proof/log.txt; exit 1; }; \
-		grep -m1 Verdict $(EQUIV_DIR)/$$proof/log.txt; \
+		( cd $(5)/$$proof && eqcheck --config job.yaml > log.txt 2>&1 ) \
+		|| { echo "equivalence: $$proof proof failed"; tail -20 $(5)/$$proof/log.txt; exit 1; }; \
+		grep -m1 Verdict $(5)/$$proof/log.txt; \
 	done
 
 # the ECO: laypnr runs eco/eco.tcl on the routed base database
