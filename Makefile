@@ -18,7 +18,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include mk/checks.mk
 
-.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv signoff ci
+.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -76,6 +76,26 @@ $(BUILD)/synth_netlist.v: $(BUILD)/synth.v flow/netlist.tcl
 
 $(BUILD)/%_netlist.v: $(BUILD)/%.odb flow/netlist.tcl
 	$(call layout,netlist,$<,$@)
+
+# changed revisions: the error interrupt, wired into the spare cells of each layout of record, and
+# the changed RTL synthesized afresh for their equivalence
+CHANGE := $(BUILD)/change
+CHANGE_FILES := $(call design_files,$(CHANGE_DESIGN))
+CHANGE_DEFINES := $(call design_defines,$(CHANGE_DESIGN))
+
+$(CHANGE)/synth.v: $(CHANGE_FILES) $(CHANGE_DESIGN) constraints/capon_func.sdc tools/synth.tcl
+	$(call synthesize,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES))
+
+$(CHANGE)/synth_netlist.v: $(CHANGE)/synth.v flow/netlist.tcl
+	$(call layout,netlist,netlist,$@,$(CHANGE))
+
+$(CHANGE)/%_netlist.v: $(CHANGE)/%.def flow/netlist.tcl
+	$(call layout,netlist,$<,$@,$(CHANGE))
+
+# each changed layout against the changed RTL, through its own synthesis
+change-equiv: $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v $(CHANGE)/synth_netlist.v
+	$(call equivalence,$(CHANGE)/final_netlist.v,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_final)
+	$(call equivalence,$(CHANGE)/eco_netlist.v,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_eco)
 
 # hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
 HANDOFF := build/handoff
