@@ -46,7 +46,8 @@
       "+test=rst_core +verilator+rand+reset+2 +verilator+seed+12",
       "+test=ahb_errors",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14 +hclk_phase_ns=11.7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14 +hclk_phase_ns=11.7",
+      "+test=err_irq +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -30,9 +30,11 @@ module capon_tb;
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_CONT = 32'h2;
   localparam logic [31:0] CTRL_IRQ_EN = 32'h4;
+  localparam logic [31:0] CTRL_ERR_IRQ_EN = 32'h8;
   localparam logic [31:0] ST_BUSY = 32'h01;
   localparam logic [31:0] ST_PROCESS = 32'h02;
   localparam logic [31:0] ST_DONE = 32'h04;
+  localparam logic [31:0] ST_STREAM_ERR = 32'h08;
   localparam logic [31:0] ST_STICKY = 32'h7C;
 
   // cfg.hex layout
@@ -523,6 +525,7 @@ module capon_tb;
   int src_jump;
   longint beats_accepted;
   longint last_beat_cycle;
+  realtime sop_time;
 
   initial begin
     snap_valid = 1'b0;
@@ -539,6 +542,7 @@ module capon_tb;
       if (snap_valid && snap_ready) begin
         beats_accepted++;
         last_beat_cycle = cycle;
+        if (snap_sop) sop_time = $realtime;
         src_ptr++;
       end
       #(SKEW_NS);
@@ -584,6 +588,7 @@ module capon_tb;
   int ready_mode;
   int ready_low;
   bit measure_gates;
+  bit index_only;
 
   function automatic logic next_ready();
     case (ready_mode)
@@ -631,7 +636,7 @@ module capon_tb;
     if (int'(word[47:44]) != gate || int'(word[43:36]) != pixel) begin
       fail($sformatf("frame %0d pixel %0d: got gate %0d pixel %0d, expected gate %0d pixel %0d (word %012h)",
                      exp_frame, exp_count, word[47:44], word[43:36], gate, pixel, word));
-    end else if (word !== want) begin
+    end else if (!index_only && word !== want) begin
       fail($sformatf("frame %0d gate %0d pixel %0d: got %012h, expected %012h (flags %b/%b, exponent %0d/%0d, mantissa %07h/%07h)",
                      exp_frame, gate, pixel, word, want, word[35:34], want[35:34],
                      int'(word[33:27]) - 64, int'(want[33:27]) - 64, word[26:0], want[26:0]));
@@ -1292,11 +1297,194 @@ module capon_tb;
     if (pixels_taken != 0) fail("pixels without a frame");
   endtask
 
+  // error interrupt
+
+  // time of the n-th rising edge of hclk after t
+  function automatic realtime hclk_edge_after(input realtime t, input int n);
+    real first;
+    real index;
+    first = hclk_phase_ns + HCLK_PERIOD_NS / 2.0;
+    index = $floor((t - first) / HCLK_PERIOD_NS) + 1.0;
+    return first + (index + real'(n) - 1.0) * HCLK_PERIOD_NS;
+  endfunction
+
+  // irq at its level 4 hclk cycles after the last drive point, and for `hold` cycles more
+  task automatic expect_irq(input logic level, input int hold, input string what);
+    hclk_cycles(4);
+    if (irq !== level) fail($sformatf("irq %b 4 hclk cycles after %s", irq, what));
+    for (int k = 0; k < hold; k++) begin
+      hclk_cycles(1);
+      if (irq !== level) fail($sformatf("irq %b %0d hclk cycles after %s", irq, k + 5, what));
+    end
+  endtask
+
+  // irq 4 hclk cycles after the clk edge that took the last snap_sop beat
+  task automatic expect_irq_after_sop(input logic level, input string what);
+    realtime due;
+    due = hclk_edge_after(sop_time, 4) + SKEW_NS;
+    if ($realtime > due) begin
+      fail($sformatf("%s: checked too late", what));
+    end else begin
+      #(due - $realtime);
+    end
+    if (irq !== level) fail($sformatf("irq %b 4 hclk cycles after %s", irq, what));
+  endtask
+
+  // beats of one pulse, the first with snap_sop, from index at
+  task automatic put_pulse(inout int at, input int beats);
+    for (int n = 0; n < beats; n++) begin
+      stream[at] = {11'h0, 4'($urandom % 3), n == 0, 16'($urandom), 32'($urandom)};
+      at++;
+    end
+  endtask
+
+  task automatic test_err_irq();
+    logic [31:0] values [0:6];
+    logic [31:0] data;
+    int at;
+    int reads;
+    longint accepted;
+    bring_up();
+    check_idle_registers();
+
+    // bit 3 reads back beside bits 1 and 2, and CONT alone starts no frame
+    values = '{CTRL_ERR_IRQ_EN, 32'hE, 32'h6, 32'hA, 32'hC, 32'h2, 32'hFFFF_FFF8};
+    foreach (values[k]) begin
+      ahb_write(REG_CTRL, values[k]);
+      ahb_check(REG_CTRL, values[k] & 32'hE, $sformatf("CTRL after writing %08h", values[k]));
+    end
+    ahb_write(REG_CTRL, CTRL_ERR_IRQ_EN);
+    expect_irq(1'b0, 4, "ERR_IRQ_EN set without a stream error");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_check(REG_STATUS, 32'h0, "STATUS after the CTRL writes");
+
+    // short pulses of 5 and 3 gates, then a whole one, in a frame of 3 pulses
+    at = 0;
+    put_pulse(at, 5 * 8);
+    put_pulse(at, 3 * 8);
+    put_pulse(at, GATES * 8);
+    src_count = at;
+    src_stop = 5 * 8;
+    src_jump = 0;
+    ahb_write(REG_PULSES, 32'd3);
+
+    // START sets ERR_IRQ_EN with it, and the first stream error raises irq
+    ahb_write(REG_CTRL, CTRL_START | CTRL_ERR_IRQ_EN);
+    ahb_check(REG_CTRL, CTRL_ERR_IRQ_EN, "CTRL after START with ERR_IRQ_EN");
+    wait_beats(5 * 8, 20000);
+    expect_irq(1'b0, 2, "a short pulse before its error is seen");
+    src_stop = 5 * 8 + 1;
+    wait_beats(5 * 8 + 1, 2000);
+    expect_irq_after_sop(1'b1, "a stream error with ERR_IRQ_EN set");
+    ahb_check(REG_STATUS, ST_BUSY | ST_STREAM_ERR, "STATUS after a stream error");
+
+    // only ERR_IRQ_EN lets STREAM_ERR through
+    ahb_write(REG_CTRL, 32'h0);
+    expect_irq(1'b0, 2, "ERR_IRQ_EN cleared");
+    ahb_write(REG_CTRL, CTRL_IRQ_EN);
+    expect_irq(1'b0, 4, "IRQ_EN set with STREAM_ERR");
+    ahb_write(REG_CTRL, CTRL_IRQ_EN | CTRL_ERR_IRQ_EN);
+    expect_irq(1'b1, 2, "ERR_IRQ_EN set with STREAM_ERR");
+    ahb_check(REG_CTRL, CTRL_IRQ_EN | CTRL_ERR_IRQ_EN, "CTRL with both enables");
+
+    // writing 1 to STREAM_ERR drops irq
+    ahb_write(REG_STATUS, ST_STREAM_ERR);
+    expect_irq(1'b0, 2, "STREAM_ERR was cleared");
+    ahb_check(REG_STATUS, ST_BUSY, "STATUS after clearing STREAM_ERR");
+
+    // the second stream error, with ERR_IRQ_EN clear, raises nothing
+    ahb_write(REG_CTRL, CTRL_IRQ_EN);
+    src_stop = 8 * 8 + 1;
+    wait_beats(8 * 8 + 1, 2000);
+    expect_irq_after_sop(1'b0, "a stream error with ERR_IRQ_EN clear");
+    expect_irq(1'b0, 4, "a stream error with ERR_IRQ_EN clear");
+    ahb_check(REG_STATUS, ST_BUSY | ST_STREAM_ERR, "STATUS after the second stream error");
+    ahb_write(REG_CTRL, CTRL_ERR_IRQ_EN);
+    expect_irq(1'b1, 0, "ERR_IRQ_EN set after the error");
+
+    // a fabric reset keeps CTRL and STATUS, so irq returns after it
+    fabric_reset(FABRIC_RESET_CYCLES);
+    #(hclk_edge_after(fabric_release_time, 4) + SKEW_NS - $realtime);
+    if (irq !== 1'b1) fail("irq low 4 hclk cycles after hresetn rose with STREAM_ERR and ERR_IRQ_EN set");
+    ahb_check(REG_CTRL, CTRL_ERR_IRQ_EN, "CTRL after hresetn");
+    ahb_check(REG_STATUS, ST_BUSY | ST_STREAM_ERR, "STATUS after hresetn");
+
+    // START while the frame runs is ignored, and still writes bit 3
+    ahb_write(REG_CTRL, CTRL_START | CTRL_IRQ_EN);
+    ahb_check(REG_CTRL, CTRL_IRQ_EN, "CTRL after START without ERR_IRQ_EN during a frame");
+    expect_irq(1'b0, 0, "START without ERR_IRQ_EN during a frame");
+    ahb_write(REG_CTRL, CTRL_START | CTRL_ERR_IRQ_EN);
+    ahb_check(REG_CTRL, CTRL_ERR_IRQ_EN, "CTRL after START with ERR_IRQ_EN during a frame");
+    expect_irq(1'b1, 0, "START with ERR_IRQ_EN during a frame");
+
+    // the frame ends with DONE and STREAM_ERR both set; its pixels are checked by gate and index only
+    ahb_write(REG_CTRL, 32'h0);
+    index_only = 1'b1;
+    exp_frame = 0;
+    exp_base = 0;
+    exp_count = 0;
+    src_stop = src_count;
+    wait_pixels(FRAME_PIXELS, 400000);
+    reads = 0;
+    do begin
+      ahb_read(REG_STATUS, data);
+      reads++;
+    end while (!data[2] && reads < 100);
+    if ((data & 32'h0F) !== (ST_DONE | ST_STREAM_ERR)) fail($sformatf("STATUS %08h at the end of the frame", data));
+    ahb_check(REG_FRAMES, 32'h1, "FRAMES after the frame");
+    expect_irq(1'b0, 4, "the frame's end with both enables clear");
+
+    // each enable alone raises irq while both bits are set
+    ahb_write(REG_CTRL, CTRL_IRQ_EN);
+    expect_irq(1'b1, 2, "IRQ_EN set with DONE and STREAM_ERR");
+    ahb_write(REG_CTRL, CTRL_ERR_IRQ_EN);
+    expect_irq(1'b1, 2, "ERR_IRQ_EN alone set with DONE and STREAM_ERR");
+    ahb_write(REG_CTRL, 32'h0);
+    expect_irq(1'b0, 2, "both enables cleared with DONE and STREAM_ERR");
+
+    // with both enables, irq falls only when both bits are cleared
+    ahb_write(REG_CTRL, CTRL_IRQ_EN | CTRL_ERR_IRQ_EN);
+    expect_irq(1'b1, 0, "both enables set with DONE and STREAM_ERR");
+    ahb_write(REG_STATUS, ST_STREAM_ERR);
+    expect_irq(1'b1, 4, "STREAM_ERR was cleared with DONE still set");
+    ahb_write(REG_CTRL, CTRL_ERR_IRQ_EN);
+    expect_irq(1'b0, 4, "ERR_IRQ_EN alone with only DONE set");
+    ahb_write(REG_CTRL, CTRL_IRQ_EN | CTRL_ERR_IRQ_EN);
+    expect_irq(1'b1, 0, "both enables set with DONE");
+    ahb_write(REG_STATUS, ST_DONE);
+    expect_irq(1'b0, 2, "DONE was cleared");
+    ahb_read(REG_STATUS, data);
+    if ((data & 32'h0F) !== 32'h0) fail($sformatf("STATUS %08h after clearing DONE and STREAM_ERR", data));
+
+    // a core reset clears ERR_IRQ_EN and STREAM_ERR, so irq falls
+    src_jump = at;
+    put_pulse(at, 2 * 8);
+    put_pulse(at, GATES * 8);
+    src_count = at;
+    src_stop = src_jump + 2 * 8 + 1;
+    ahb_write(REG_STATUS, ST_STICKY);
+    accepted = beats_accepted;
+    ahb_write(REG_CTRL, CTRL_START | CTRL_ERR_IRQ_EN);
+    wait_beats(accepted + 2 * 8 + 1, 20000);
+    expect_irq_after_sop(1'b1, "a stream error in the next frame");
+    fork
+      core_reset(CORE_RESET_NS);
+      begin
+        hclk_cycles(4);
+        if (irq) fail("irq high 4 hclk cycles after rst_n fell with STREAM_ERR and ERR_IRQ_EN set");
+      end
+    join
+    core_ready();
+    check_idle_registers();
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
     hcycle = 0;
     measure_gates = 1'b0;
+    index_only = 1'b0;
+    sop_time = 0.0;
     ports_checked = 1'b0;
     fabric_first = 1'b0;
     fabric_edges = 0;
@@ -1310,6 +1498,7 @@ module capon_tb;
       "rst_core": test_rst_core();
       "ahb_errors": test_ahb_errors();
       "reset_sweep": test_reset_sweep();
+      "err_irq": test_err_irq();
       default: fail({"no test named ", test_name});
     endcase
     repeat (20) @(posedge clk);
