@@ -6,6 +6,8 @@ PDK_ROOT ?= /opt/pdk
 SIM_OUT ?= build/bench
 SIM_JOBS ?= 2
 SIM_PYTHON ?= python3
+# the RTL revision: design.json (changed) or design_record.json (the layouts of record)
+SIM_DESIGN ?= design.json
 
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -20,11 +22,12 @@ SIM_MODELS = \
 	$(CELL_VERILOG)/sg13g2_udp.v \
 	$(CELL_VERILOG)/sg13g2_stdcell.v
 
-design_list = $(shell $(SIM_PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+design_list = $(shell $(SIM_PYTHON) -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join($(1)))")
 SIM_RTL = $(call design_list,d['files'])
 SIM_BENCH = $(call design_list,d['bench']['files'])
 SIM_TOP = $(call design_list,[d['bench']['top']])
 SIM_PERIOD = $(call design_list,[str(d['clocks'][0]['period_ns'])])
+SIM_DEFINES = $(addprefix -D,$(call design_list,d.get('defines') or []))
 
 # same switches as the sign-off build, so run times compare
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -36,18 +39,18 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 
 bench-build: $(SIM_OUT)/obj/$(SIM_TOP)
 
-$(SIM_OUT)/obj/$(SIM_TOP): design.json $(SIM_RTL) $(SIM_BENCH)
+$(SIM_OUT)/obj/$(SIM_TOP): $(SIM_DESIGN) $(SIM_RTL) $(SIM_BENCH)
 	mkdir -p $(SIM_OUT)
-	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)/obj -o $(SIM_TOP) \
+	verilator $(VERILATOR_FLAGS) $(SIM_DEFINES) --top-module $(SIM_TOP) -Mdir $(SIM_OUT)/obj -o $(SIM_TOP) \
 		$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_OUT)/build.log 2>&1 || (tail -30 $(SIM_OUT)/build.log; false)
 
 # one run: make bench-run RUN="+test=workload"
 bench-run: bench-build
 	$(SIM_OUT)/obj/$(SIM_TOP) +verilator+seed+1 $(RUN) +period_ns=$(SIM_PERIOD)
 
-# every run of design.json, each judged by its last line, with its cpu time
+# every run of the description, each judged by its last line, with its cpu time
 bench: bench-build
-	@$(SIM_PYTHON) -c "import json; [print(r) for r in json.load(open('design.json'))['bench']['plusargs']]" | { \
+	@$(SIM_PYTHON) -c "import json; [print(r) for r in json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']]" | { \
 	  failed=0; total=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
@@ -66,5 +69,5 @@ XSTATE_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xstate_tb --
 XSTATE_ARGS ?=
 xstate:
 	mkdir -p $(SIM_OUT)
-	poppy sim $(XSTATE_FLAGS) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv $(XSTATE_ARGS) > $(SIM_OUT)/xstate.log 2>&1; \
+	poppy sim $(XSTATE_FLAGS) $(SIM_DEFINES) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv $(XSTATE_ARGS) > $(SIM_OUT)/xstate.log 2>&1; \
 		status=$$?; tail -5 $(SIM_OUT)/xstate.log; exit $$status
