@@ -65,8 +65,9 @@ because the specification states that it cannot occur for a valid factor.
 Block
 -----
 
-``CaponModel(lanes=6)`` holds the registers, the steering memory and the frame
-state.
+``CaponModel(lanes=6, err_irq=True)`` holds the registers, the steering memory
+and the frame state. ``err_irq=False`` models the RTL revision without
+CAPON_ERR_IRQ, where CTRL bit 3 reads 0 and STREAM_ERR raises no interrupt.
 
 .. list-table::
    :header-rows: 1
