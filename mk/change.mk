@@ -18,7 +18,8 @@ $(CHANGE_BUILD)/%.def: $(BUILD)/%.def $(CHANGE_FILE) $(CHANGE_SCRIPTS)
 $(CHANGE_BUILD)/%.gds: $(CHANGE_BUILD)/%.def scripts/gds.py
 	klayout -zz -r scripts/gds.py -rd def_file=$< -rd gds_file=$@ > $(CHANGE_BUILD)/gds_$*.log 2>&1
 
-# each changed layout against its layout of record: the DEF, the GDS layers and the router's rule check
+# each changed layout against its layout of record: the DEF, the GDS layers, and the router's rule
+# check and the kit's deck over the window of the change
 change-check: $(foreach revision,final eco,change-check-$(revision))
 
 change-check-%: $(CHANGE_BUILD)/%.def $(CHANGE_BUILD)/%.gds $(BUILD)/%.gds
@@ -28,5 +29,6 @@ change-check-%: $(CHANGE_BUILD)/%.def $(CHANGE_BUILD)/%.gds $(BUILD)/%.gds
 	klayout -zz -r scripts/gds_layers.py -rd record=$(BUILD)/$*.gds -rd changed=$(CHANGE_BUILD)/$*.gds \
 		-rd allowed=$(CHANGE_LAYERS) -rd report=$(CHANGE_BUILD)/$*/layers.txt || status=1; \
 	python3 scripts/check_metal_change_drc.py --record $(BUILD)/$*.def --changed $(CHANGE_BUILD)/$*.def \
-		--window $(CHANGE_BUILD)/$*/window.txt --work $(CHANGE_BUILD)/$*/drc || status=1; \
+		--window $(CHANGE_BUILD)/$*/window.txt --work $(CHANGE_BUILD)/$*/drc \
+		--gds-record $(BUILD)/$*.gds --gds-changed $(CHANGE_BUILD)/$*.gds || status=1; \
 	exit $$status
