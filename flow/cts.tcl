@@ -28,6 +28,20 @@ proc slow_arrival {pin} {
 proc sram_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input && name =~ *CLK && name !~ *BIST*"
 }
+# a leaf moved up can leave the buffer that fed it with no load, and such buffers go, up to the first
+# one that still drives something
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+        set next [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr ::unloaded
+        set net $next
+    }
+}
+set unloaded 0
 set target [expr {[mean_clock_arrival clk slow] - $sram_lead}]
 set moved 0
 foreach pin [sram_clock_pins] {
@@ -55,9 +69,12 @@ foreach pin [sram_clock_pins] {
         $input disconnect
         $input connect $best
     }
-    if {$best ne $original} { incr moved }
+    if {$best ne $original} {
+        incr moved
+        remove_unloaded $original
+    }
 }
-puts "sram clocks: $moved leaves moved up"
+puts "sram clocks: $moved leaves moved up, $unloaded buffers left without a load removed"
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 set sram_report [open $build/reports/sram_clocks.txt w]
