@@ -17,8 +17,9 @@ LAST_STAGE ?= route
 include tools/flow.mk
 -include tools/sim.mk
 -include mk/checks.mk
+include mk/change.mk
 
-.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff ci
+.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -162,17 +163,43 @@ eco-frozen: $(BUILD)/eco.def
 eco-equiv: $(BUILD)/eco_netlist.v $(BUILD)/final_netlist.v
 	$(call eco_equivalence,$(BUILD)/final_netlist_without_scan.v,$(BUILD)/eco_netlist_without_scan.v)
 
-# both revisions, each by the sign-off command and the project's own checks, then the ECO's own
-# frozen and equivalence checks; the own checks come from mk/checks.mk, and without that file the
-# target own-checks is missing and this target fails
-signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
+# the layouts of record, and the DEF and GDS checksums under which they were signed off
+RECORD_LAYOUTS := $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
+RECORD_SUMS := runs/layouts_of_record.sha256
+CHANGED_LAYOUTS := $(CHANGE)/final.def $(CHANGE)/final.gds $(CHANGE)/eco.def $(CHANGE)/eco.gds
+CHANGE_SIGNOFF := signoff/capon_change.toml
+ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
+# 1 signs off the layouts of record again even where they are byte for byte those signed off
+RECORD_SIGNOFF ?= 0
+
+# the layouts of record (unless their checksums show them signed off already), then both changed
+# revisions, each by the sign-off command and the project's own checks, then the ECO's frozen,
+# equivalence and target checks and the change's comparison, equivalence and target checks; the own
+# checks come from mk/checks.mk, and without that file the target own-checks is missing and this
+# target fails
+signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
 	status=0; \
-	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
-	$(MAKE) -k eco-frozen eco-equiv eco-targets || status=1; \
+	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(RECORD_SUMS); then \
+		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again"; \
+	else \
+		signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
+		$(MAKE) own-checks || status=1; \
+		signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
+		$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
+		$(MAKE) -k eco-frozen eco-equiv eco-targets || status=1; \
+	fi; \
+	signoff run $(SIGNOFF_FLAGS) $(CHANGE_SIGNOFF) || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(CHANGE)/final.def CHECK_NETLIST=$(CHANGE)/final_netlist.v || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(ECO_CHANGE_SIGNOFF) || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(CHANGE)/eco.def CHECK_NETLIST=$(CHANGE)/eco_netlist.v || status=1; \
+	$(MAKE) -k change-check change-equiv || status=1; \
+	$(MAKE) eco-targets ECO_CONFIG=$(ECO_CHANGE_SIGNOFF) ECO_DEF=$(CHANGE)/eco.def || status=1; \
 	exit $$status
+
+# after the layouts of record are signed off
+record-checksums: $(RECORD_LAYOUTS)
+	{ echo "# DEF and GDS of the layouts of record as signed off, written by make record-checksums"; \
+	  sha256sum $(RECORD_LAYOUTS); } > $(RECORD_SUMS)
 
 ci: $(BUILD)/$(LAST_STAGE).odb
 	$(MAKE) -k slack routing early check equiv eco-frozen eco-equiv eco-targets
