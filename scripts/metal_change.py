@@ -44,6 +44,10 @@ def run(command, log, env=None):
 # change file
 
 class Change:
+    """A line 'roles ROLE ...' names the spare roles of one cluster. Every other line joins a pin to a net:
+    'PIN new NAME' to a new net, 'PIN OTHER_PIN' to the net that OTHER_PIN is on in the layout of record.
+    A pin is ROLE/PIN for a spare or INSTANCE/PIN for a cell of the layout, and leaves its old net."""
+
     def __init__(self, path):
         self.roles = []
         self.joins = []
@@ -387,13 +391,12 @@ def main():
     drivers_file = os.path.join(record_dir, "drivers.tsv")
     tapped_file = os.path.join(record_dir, "tapped.txt")
     previous = open(tapped_file).read().split() if os.path.exists(tapped_file) else None
-    fresh = os.path.exists(drivers_file) and os.path.getmtime(drivers_file) > os.path.getmtime(args.def_file)
+    outputs = [drivers_file, os.path.join(record_dir, "figures_fast.txt")]
+    fresh = all(os.path.exists(path) and os.path.getmtime(path) > os.path.getmtime(args.def_file) for path in outputs)
     if previous != tapped or not fresh:
         with open(tapped_file, "w") as handle:
             handle.write("".join(f"{name}\n" for name in tapped))
-        env = dict(os.environ, CHANGE_DEF=os.path.abspath(args.def_file), CHANGE_REVISION=args.revision, CHANGE_WORK=record_dir)
-        run(["openroad", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/metal_change_timing.tcl"],
-            os.path.join(record_dir, "timing.log"), env)
+        timing(args.def_file, args.revision, record_dir, args.threads)
     drivers = {}
     with open(drivers_file) as handle:
         for line in handle:
@@ -465,13 +468,12 @@ def main():
     os.makedirs(changed_dir, exist_ok=True)
     with open(os.path.join(changed_dir, "tapped.txt"), "w") as handle:
         handle.write("".join(f"{name}\n" for name in sorted(lengths)))
-    env = dict(os.environ, CHANGE_DEF=os.path.abspath(args.output), CHANGE_REVISION=args.revision, CHANGE_WORK=changed_dir)
-    run(["openroad", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/metal_change_timing.tcl"],
-        os.path.join(changed_dir, "timing.log"), env)
-    figures = [read_figures(os.path.join(folder, "figures.txt")) for folder in (record_dir, changed_dir)]
-    table = ["figure\trecord\tchanged"]
-    for key in ("setup_wns", "hold_wns", "worst_transition"):
-        table.append(f"{key}\t{figures[0][key]}\t{figures[1][key]}")
+    timing(args.output, args.revision, changed_dir, args.threads)
+    table = ["figure\tcorner\trecord\tchanged"]
+    for corner, keys in (("slow", ("setup_wns", "hold_wns", "worst_transition")), ("fast", ("hold_wns",))):
+        figures = [read_figures(os.path.join(folder, f"figures_{corner}.txt")) for folder in (record_dir, changed_dir)]
+        for key in keys:
+            table.append(f"{key}\t{corner}\t{figures[0][key]}\t{figures[1][key]}")
     table.append("")
     table.append("net\tdriver\trecord_ns\tchanged_ns\tcapacitance_ff")
     faults = []
@@ -498,6 +500,15 @@ def main():
         os.remove(args.output)
         fail("the changed layout misses its transition limit:\n  " + "\n  ".join(faults))
     print(f"metal change: wrote {args.output}")
+
+
+def timing(def_file, revision, folder, threads):
+    """Both corners of one layout, in sessions of their own, since each loads its own Liberty and parasitics."""
+    for corner in ("slow", "fast"):
+        env = dict(os.environ, CHANGE_DEF=os.path.abspath(def_file), CHANGE_REVISION=revision, CHANGE_WORK=folder,
+                   CHANGE_CORNER=corner)
+        run(["openroad", "-no_splash", "-threads", str(threads), "-exit", "scripts/metal_change_timing.tcl"],
+            os.path.join(folder, f"timing_{corner}.log"), env)
 
 
 def read_figures(path):
