@@ -34,7 +34,12 @@ global_route -verbose
 
 detailed_route -output_drc $work/scratch_drc.rpt -verbose 1
 
-# antennas, on the new nets alone; the full check runs on the spliced layout
-check_antennas -report_file $work/scratch_antenna.rpt
+# antennas on the new wires, mended with layer jumpers in the routing and never with a diode, which is a cell
+# a branch is seen here without the old wiring of its net, so the check of the spliced layout decides
+if {[check_antennas -report_file $work/scratch_antenna.rpt] > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $work/scratch_drc.rpt -verbose 1
+    check_antennas -report_file $work/scratch_antenna.rpt
+}
 
 write_def $::env(CHANGE_ROUTED)
