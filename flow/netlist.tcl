@@ -30,12 +30,8 @@ proc spare_in_use {inst} {
     }
     return 0
 }
-foreach net [$block getNets] {
-    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
-}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 }
-}
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]]} continue
