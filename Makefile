@@ -94,9 +94,10 @@ $(CHANGE)/%_netlist.v: $(CHANGE)/%.def flow/netlist.tcl
 	$(call layout,netlist,$<,$@,$(CHANGE))
 
 # each changed layout against the changed RTL, through its own synthesis
-change-equiv: $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v $(CHANGE)/synth_netlist.v
-	$(call equivalence,$(CHANGE)/final_netlist.v,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_final)
-	$(call equivalence,$(CHANGE)/eco_netlist.v,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_eco)
+change-equiv: change-equiv-final change-equiv-eco
+
+change-equiv-%: $(CHANGE)/%_netlist.v $(CHANGE)/synth_netlist.v
+	$(call equivalence,$<,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_$*)
 
 # hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
 HANDOFF := build/handoff
