@@ -210,3 +210,87 @@ The tracks are laid on a 0.48 um pitch in x and 0.42 um in y on Metal1 to
 Metal5, the cells' own grid. Antenna diodes (sg13g2_antennanp) are inserted on
 the global routes with a 30% ratio margin, and fill cells without decap close
 the rows.
+
+Spare cells
+-----------
+
+The base layers hold 125 clusters of spare cells, so that a late functional
+change can be made in the metal layers alone. A cluster contains the cells
+below, about 187 um2 with its tie cells. Every gate input is tied low through
+one of the cluster's three tie cells, every gate output is left open, and the
+gates and tie cells are do-not-touch. The flop is a reset scan flop on the
+ungated core clock and the core reset, with D tied low, so the chains take it
+by location like any other flop. A spare flop that a change puts to use
+therefore keeps its clock, its reset and its chain position. The flop is not
+do-not-touch, because the tree builder refuses such a sink, and the repairs
+may resize it (five of them are sdfrbp_2 in the routed layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - in the block
+     - area (um2)
+   * - sg13g2_inv_2
+     - 2
+     - 250
+     - 1,814
+   * - sg13g2_nand2_1
+     - 2
+     - 250
+     - 1,814
+   * - sg13g2_nor2_1
+     - 2
+     - 250
+     - 1,814
+   * - sg13g2_a22oi_1
+     - 1
+     - 125
+     - 1,361
+   * - sg13g2_a21oi_1
+     - 1
+     - 125
+     - 1,134
+   * - sg13g2_mux2_1
+     - 1
+     - 125
+     - 2,268
+   * - sg13g2_buf_4
+     - 1
+     - 125
+     - 1,814
+   * - sg13g2_sdfrbp_1 (or _2)
+     - 1
+     - 125
+     - 8,637
+   * - sg13g2_tielo
+     - 3
+     - 375
+     - 2,722
+   * - all
+     - 14
+     - 1,750
+     - 23,379
+
+The clusters stand on a grid of 200 um over the standard-cell area, with the
+SRAMs, their halos and a 15 um margin left out (99 clusters), and on a grid of
+100 um over the control units (26 clusters). The control units' box is taken
+from the first global placement, between the 5th and 95th percentile of the
+positions of the ``csr``, ``ahb_bridge`` and ``frame_seq`` registers (x 2,466
+to 3,803 um, y 776 to 980 um in the layout of record). The finer grid is
+there because late changes are likeliest in the control units, and because a
+drive-1 spare output must stay inside its cluster: a22oi_1 and a21oi_1 reach
+the 0.75 ns transition of the ECO revision at about 0.057 pF at the slow
+corner, which is less than 300 um of wire. A long run is driven by a spare
+inv_2, buf_4 or flop.
+
+The clusters are created after the first global placement, held fixed on their
+grid through the incremental placement, and then legalized with the rest; no
+cell of a cluster ends more than 30 um from its grid point. The names are
+``spare_NNN_ROLE``, where NNN numbers the cluster and ROLE is flop, buf, mux,
+a22oi, a21oi, inv_0, inv_1, nand_0, nand_1, nor_0, nor_1 or tie_0 to tie_2.
+The flow lists each cluster's grid point in reports/spares.txt, and
+``make picture`` draws runs/capon_spares.png from the base layout.
+
+.. image:: ../runs/capon_spares.png

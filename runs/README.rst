@@ -218,6 +218,24 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.07
+   * - `Spare cells <spare_cells.rst>`_, base layout of record
+     - 171,680
+     - sign-off, SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.122
+     - 22 at global route, 0 after
+     - 0
+     - 3.10
+   * - `Spare cells <spare_cells.rst>`_, ECO layout of record
+     - 171,680
+     - sign-off, SIGNOFF PASS
+     - +0.393
+     - 0
+     - +0.102 (60 ps)
+     - 0
+     - 0
+     - 3.10
 
 The routed base layout of the release run:
 
