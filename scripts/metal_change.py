@@ -694,6 +694,8 @@ def net_text(layout, lef, routed_layout, name, connections, branch):
         new = routed_layout.net(source)
         if new.wiring_text.strip():
             wiring.append(new.wiring_text.strip())
+            if branch is not None:
+                wiring.extend(junctions(lef, old.elements, new.elements, name))
             new_length = sum(segment_length(e) for e in new.elements if e[0] == "segment")
             for element in new.elements:
                 outside = element_layers(lef, element) - CHANGE_LAYERS
@@ -709,6 +711,92 @@ def net_text(layout, lef, routed_layout, name, connections, branch):
     else:
         text = text.rstrip() + " ;\n"
     return text, (kept, new_length)
+
+
+def element_points(lef, element):
+    """The (layer, x, y) points at which an element joins others, as the extractor reads a net's paths."""
+    if element[0] == "segment":
+        _, layer, start, end = element
+        return {(layer, start[0], start[1]), (layer, end[0], end[1])}
+    x, y = element[2]
+    return {(layer, x, y) for layer in element_layers(lef, element)}
+
+
+def covered(lef, element, shapes):
+    """Whether the rectangle of a segment lies inside the union of the given shapes of its layer."""
+    _, layer, (x0, y0, _), (x1, y1, _) = element
+    boxes = [box for shape_layer, box in shapes if shape_layer == layer]
+    half = lef.widths[layer] // 2
+    steps = max(1, (abs(x1 - x0) + abs(y1 - y0)) // 10)
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step // steps
+        y = y0 + (y1 - y0) * step // steps
+        across = [(x, y + offset) for offset in (-half, 0, half)] if y0 == y1 else [(x + offset, y) for offset in (-half, 0, half)]
+        for px, py in across:
+            if not any(box[0] <= px <= box[2] and box[1] <= py <= box[3] for box in boxes):
+                return False
+    return True
+
+
+def junctions(lef, old_elements, new_elements, name):
+    """Joining segments for branch wiring that touches the old wiring's metal but shares none of its
+    points: the extractor joins paths only at shared points, so such a branch leaves the net in
+    pieces. For each piece of new wiring that no point joins to the old wiring, one segment runs, with
+    no end extension, from one of its ends that lies inside old metal to the nearest collinear point
+    of the old wiring on that layer within 1 um, inside metal that is there already."""
+    parent = {}
+
+    def find(point):
+        parent.setdefault(point, point)
+        while parent[point] != point:
+            parent[point] = parent[parent[point]]
+            point = parent[point]
+        return point
+
+    def union(points):
+        points = sorted(points)
+        for point in points[1:]:
+            parent[find(point)] = find(points[0])
+
+    for element in old_elements + new_elements:
+        union(element_points(lef, element))
+    old_points = set()
+    old_shapes = []
+    for element in old_elements:
+        old_points |= element_points(lef, element)
+        old_shapes.extend(element_shapes(lef, element))
+    old_roots = {find(point) for point in old_points}
+
+    pieces = {}
+    for element in new_elements:
+        root = find(next(iter(element_points(lef, element))))
+        if root not in old_roots:
+            pieces.setdefault(root, []).append(element)
+
+    joins = []
+    for elements in pieces.values():
+        for element in elements:
+            if element[0] != "segment":
+                continue
+            for layer, x, y in sorted(element_points(lef, element)):
+                if not any(shape_layer == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                           for shape_layer, box in old_shapes):
+                    continue
+                candidates = sorted((abs(px - x) + abs(py - y), px, py) for point_layer, px, py in old_points
+                                    if point_layer == layer and (px == x or py == y) and 0 < abs(px - x) + abs(py - y) <= 1000)
+                for _, px, py in candidates:
+                    join = ("segment", layer, (x, y, 0), (px, py, 0))
+                    if covered(lef, join, old_shapes + element_shapes(lef, element)):
+                        joins.append(f"{layer} ( {x} {y} 0 ) ( {px} {py} 0 )")
+                        break
+                if joins and joins[-1].startswith(f"{layer} ( {x} {y} "):
+                    break
+            else:
+                continue
+            break
+        else:
+            fail(f"a piece of the branch of {plain(name)} touches no point of the old wiring and no end of it can be joined")
+    return joins
 
 
 def write_changed(layout, blocks, added, path):
