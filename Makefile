@@ -99,29 +99,30 @@ change-equiv: change-equiv-final change-equiv-eco
 change-equiv-%: $(CHANGE)/%_netlist.v $(CHANGE)/synth_netlist.v
 	$(call equivalence,$<,$(CHANGE),$(CHANGE_FILES),$(CHANGE_DEFINES),$(realpath $(CHANGE))/equiv_$*)
 
-# hand-off views of both revisions: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
+# hand-off views of both delivered revisions, the metal-only changes of the layouts of record: GDS,
+# LEF, Liberty at three corners, netlists, SPEF and SDC
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
-REVISION_base := final
-REVISION_eco := eco
+DELIVERED_base := $(CHANGE)/final
+DELIVERED_eco := $(CHANGE)/eco
 SDC_base := constraints/capon_func.sdc
 SDC_eco := constraints/capon_func.sdc eco/capon_eco.sdc
 
 define handoff_rules
-$(HANDOFF)/$(1)/capon_$(2).spef: $(BUILD)/$(REVISION_$(1)).def scripts/extract.tcl
+$(HANDOFF)/$(1)/capon_$(2).spef: $(DELIVERED_$(1)).def scripts/extract.tcl
 	mkdir -p $$(@D)
 	CHECK_DEF=$$< CHECK_CORNER=$(2) CHECK_SPEF=$$@.part openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl \
 		> $$(@D)/extract_$(2).log 2>&1 || { tail -5 $$(@D)/extract_$(2).log; exit 1; }
 	mv $$@.part $$@
 
-$(HANDOFF)/$(1)/capon_$(2).lib: $(BUILD)/$(REVISION_$(1)).odb $(HANDOFF)/$(1)/capon_$(2).spef flow/handoff.tcl $(SDC_$(1))
-	$$(call handoff_view,$(BUILD)/$(REVISION_$(1)).odb,$(2),$$(@D),$(SDC_$(1)),$(HANDOFF)/$(1)/capon_$(2).spef)
+$(HANDOFF)/$(1)/capon_$(2).lib: $(DELIVERED_$(1)).def $(HANDOFF)/$(1)/capon_$(2).spef flow/handoff.tcl $(SDC_$(1))
+	$$(call handoff_view,$(DELIVERED_$(1)).def,$(2),$$(@D),$(SDC_$(1)),$(HANDOFF)/$(1)/capon_$(2).spef)
 endef
 $(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(revision),$(corner)))))
 
-$(HANDOFF)/%/capon.gds: $(BUILD)/final.gds $(BUILD)/eco.gds
+$(HANDOFF)/%/capon.gds: $(CHANGE)/final.gds $(CHANGE)/eco.gds
 	mkdir -p $(@D)
-	cp $(BUILD)/$(REVISION_$*).gds $@
+	cp $(DELIVERED_$*).gds $@
 
 handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 

@@ -19,7 +19,17 @@ read_liberty [view lib sg13g2_stdcell_$cell_corner.lib]
 foreach macro [list $cov_master $fac_master $stv_master] {
     read_liberty [view lib ${macro}_$sram_corner.lib]
 }
-read_db $::env(FLOW_INPUT)
+# a delivered revision is the DEF of its metal-only change; a database is read as it is
+if {[file extension $::env(FLOW_INPUT)] eq ".def"} {
+    read_lef [view lef sg13g2_tech.lef]
+    read_lef [view lef sg13g2_stdcell.lef]
+    foreach macro [list $cov_master $fac_master $stv_master] {
+        read_lef [view lef $macro.lef]
+    }
+    read_def $::env(FLOW_INPUT)
+} else {
+    read_db $::env(FLOW_INPUT)
+}
 
 set ::clock_tree_built 1
 read_spef $::env(HANDOFF_SPEF)
