@@ -217,3 +217,60 @@ for a change of the RTL.
        all inside the row decoder of the kit's dual-port SRAM, which are the
        kit's.
      - the run by hand in the release record
+
+Review of the release 1.1 plan
+------------------------------
+
+One reading of the plan for spare cells and a metal-only change, from the
+requirements, the plan and the built design, found four faults before any of
+it was built. Each fix went in ahead of the layouts of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - One design description can't judge both RTL revisions. With the error
+       interrupt on, the layouts of record fail the RTL comparison and gate
+       simulation on CTRL bit 3 and irq. With it off, the new test fails the
+       bench and the changed revisions fail the RTL comparison.
+     - high
+     - The change sits behind CAPON_ERR_IRQ. design.json defines it and runs
+       the new test, design_record.json does neither, and each sign-off
+       configuration names the description that its layout implements. The
+       define went in before the layouts of record were built.
+     - the RTL check of each configuration against its own description;
+       ``err_irq`` fails without the define (runs/err_irq.rst)
+   * - The equivalence proofs of the layouts might refuse the spare flops,
+       whose D is tied and whose Q reaches only the scan chain, so they are
+       unread with scan_en held low.
+     - high
+     - The equivalence copy of each layout netlist leaves out every spare
+       whose outputs reach only scan inputs, through buffers and inverters
+       at most, and joins its chain neighbours past it. A spare that a change
+       uses stays and is proved.
+     - ``make equiv`` on the base layout of record, ``make eco-equiv``, and
+       ``make change-equiv`` on the changed layouts (runs/spare_cells.rst,
+       runs/metal_change.rst)
+   * - Long wires from drive-1 cells break the ECO's 0.75 ns. a22oi_1 and
+       a21oi_1 reach it at about 0.057 pF at the slow corner, and a
+       metal-only change can neither resize nor buffer a tapped driver.
+     - high
+     - Clusters every 100 um over the control units, drive-1 spare outputs
+       kept inside their cluster, and every tapped driver's new load checked
+       with sign-off's slow-corner parasitics before a cluster is taken.
+     - the change stage's timing of each candidate, and the electrical check
+       of the changed ECO revision (runs/metal_change.rst)
+   * - Removing all wiring of a touched net can change Metal5 and Via4,
+       which a Metal1 to Metal4 reroute can't restore.
+     - high
+     - A net that only gains a load keeps its wiring element for element and
+       gets a new branch. A net that loses a pin loses only wiring without
+       Metal5 or Via4, and the stage stops otherwise (it did stop on the read
+       multiplexer's bit-3 output, so the read-back enters one gate earlier).
+     - the frozen comparison of both changed revisions with their layouts of
+       record, Via4 and above included, and the project's layout comparison
+       (runs/metal_change.rst)

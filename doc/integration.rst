@@ -122,3 +122,29 @@ in ``build/checks/flow_final/scan/order.txt`` after ``make own-checks``.
 
 Interfaces at the ports, the registers, reset behaviour and every case where
 requests meet are specified in doc/interface.rst.
+
+Release 1.1: the error interrupt and spare cells
+------------------------------------------------
+
+Release 1.1 adds CTRL bit 3, ERR_IRQ_EN (read-write, reset 0). With it set,
+irq is also high while STATUS.STREAM_ERR is set, with the same synchronization
+into hclk and the same bound as for DONE. The host's interrupt handler reads
+STATUS to tell the two sources apart and clears STREAM_ERR by writing 1 to it
+(doc/interface.rst). Software written for release 1.0 leaves bit 3 at 0 and
+sees no change.
+
+The bit was added as a metal-only change to the layouts of record of both
+revisions (runs/metal_change.rst), so the changed revisions keep the outline,
+pins, pin order, SRAM placement, clock tree, scan chains and every cell and
+fill of release 1.1's layouts of record, and Via4 and every layer above it.
+Their views therefore differ from those of the layouts of record only in the
+timing of the paths through the change inside the block, and a drop-in
+replacement needs no change of the SoC's floorplan or power grid.
+
+The base layers hold 125 clusters of spare cells for later changes, 99 on a
+200 um grid and 26 on a 100 um grid over the control units (doc/floorplan.rst,
+runs/capon_spares.png). One cluster, spare_113, is used by the error
+interrupt. The spare flops lie in the scan chains, so the chain lengths are
+2,513 and 2,514 flops.
+
+.. image:: ../runs/capon_spares.png
