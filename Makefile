@@ -179,7 +179,8 @@ RECORD_SIGNOFF ?= 0
 # equivalence and target checks and the change's comparison, equivalence and target checks; the own
 # checks come from mk/checks.mk, and without that file the target own-checks is missing and this
 # target fails
-signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
+# the changed revisions' configurations name the changed RTL's own synthesis as their synthesized netlist
+signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
 	status=0; \
 	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(RECORD_SUMS); then \
 		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again"; \
