@@ -13,6 +13,20 @@ capon,setup_slack_ns,0.387348
 capon,synth_cells,171680
 capon,timed_endpoints,86257
 capon,wire_length_um,9.37133e+06
+capon-change,bench_gate_cycles,5848
+capon-change,cell_area_um2,3.09983e+06
+capon-change,core_area_um2,6.43604e+06
+capon-change,die_area_um2,6.48561e+06
+capon-change,excepted_endpoints,3766
+capon-change,exceptions,18
+capon-change,hold_slack_ns,0.121605
+capon-change,max_delays_ns,7.692
+capon-change,period_ns,7.692
+capon-change,power_mw,117.017
+capon-change,setup_slack_ns,0.372705
+capon-change,synth_cells,172169
+capon-change,timed_endpoints,86259
+capon-change,wire_length_um,9.37209e+06
 capon-eco,bench_gate_cycles,5848
 capon-eco,cell_area_um2,3.10058e+06
 capon-eco,core_area_um2,6.43604e+06
@@ -28,3 +42,17 @@ capon-eco,setup_slack_ns,0.393048
 capon-eco,synth_cells,171680
 capon-eco,timed_endpoints,86257
 capon-eco,wire_length_um,9.37216e+06
+capon-eco-change,bench_gate_cycles,5848
+capon-eco-change,cell_area_um2,3.10058e+06
+capon-eco-change,core_area_um2,6.43604e+06
+capon-eco-change,die_area_um2,6.48561e+06
+capon-eco-change,excepted_endpoints,3766
+capon-eco-change,exceptions,18
+capon-eco-change,hold_slack_ns,0.101605
+capon-eco-change,max_delays_ns,7.692
+capon-eco-change,period_ns,7.692
+capon-eco-change,power_mw,117.021
+capon-eco-change,setup_slack_ns,0.374388
+capon-eco-change,synth_cells,172169
+capon-eco-change,timed_endpoints,86259
+capon-eco-change,wire_length_um,9.37292e+06
