@@ -126,7 +126,7 @@ $(HANDOFF)/%/capon.gds: $(CHANGE)/final.gds $(CHANGE)/eco.gds
 
 handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 
-picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png
+picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png runs/capon_change.png
 
 # drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
@@ -141,6 +141,12 @@ runs/capon_routed.png: $(BUILD)/final.def scripts/picture.tcl
 runs/capon_spares.png: $(BUILD)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def $< --svg $(BUILD)/spares.svg
 	magick -font DejaVu-Sans $(BUILD)/spares.svg $@
+
+# the window of the metal-only change on the base revision: wiring added and removed on Metal1 to Metal4
+runs/capon_change.png: $(CHANGE)/final.gds $(BUILD)/final.gds scripts/change_picture.py
+	klayout -zz -r scripts/change_picture.py -rd record=$(BUILD)/final.gds -rd changed=$(CHANGE)/final.gds \
+		-rd window=$(CHANGE)/final/window.txt -rd svg=$(BUILD)/change.svg > $(BUILD)/logs/change_picture.log 2>&1
+	magick -font DejaVu-Sans $(BUILD)/change.svg -colors 32 $@
 
 # checks
 early: $(BUILD)/place.odb
