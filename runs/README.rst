@@ -236,6 +236,33 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.10
+   * - `Metal-only change <metal_change.rst>`_, base, first sign-off
+     - 172,169 at synthesis
+     - sign-off, SIGNOFF FAIL (parasitics)
+     - +0.373
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 3.10
+   * - `Release 1.1 <release_1_1.rst>`_, changed base
+     - 172,169 at synthesis
+     - sign-off, release bars, SIGNOFF PASS
+     - +0.373
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 3.10
+   * - `Release 1.1 <release_1_1.rst>`_, changed ECO
+     - 172,169 at synthesis
+     - sign-off, release bars, SIGNOFF PASS
+     - +0.374
+     - 0
+     - +0.102 (60 ps)
+     - 0
+     - 0
+     - 3.10
 
 The routed base layout of the release run:
 

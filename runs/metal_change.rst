@@ -7,7 +7,11 @@ into both layouts of record (runs/spare_cells.rst) as a metal-only change.
 file change/err_irq.txt) on each routed layout of record at commit
 ``4643e90``. It took 18 min 30 s on the base revision and 19 min 14 s on the
 ECO revision, at 4 threads, most of it in four extraction sessions for the
-timing before and after. The RTL revision and its test are in
+timing before and after. The release build (runs/release_1_1.rst) ran the
+stage again at 8 threads, with the joining segments of commit ``91eacc7``, in
+6 min 36 s on the base revision and 6 min 55 s on the ECO revision. Its
+report of touched nets and wire lengths and its timing tables equal the
+ones below figure for figure. The RTL revision and its test are in
 runs/err_irq.rst.
 
 The change
@@ -179,6 +183,51 @@ ohm a via), and with the capacitance lowered for the fast corner.
      - 0.701
      - 0.739
 
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The routed flow extracts with the flow platform's nominal rules, and its
+detailed route and ECO stages keep 0.15 ns of setup margin, the measured
+difference between the two at the layouts of record. The change stage
+extracts with sign-off's rules, and its figures match sign-off's to the
+picosecond. Setup is the functional mode at the slow corner. Hold is the
+worst over both modes and the fast corner, with 40 ps of hold uncertainty on
+the base revision and 60 ps on the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow setup WNS (ns)
+     - flow hold WNS (ns)
+     - sign-off setup WNS (ns)
+     - sign-off hold WNS (ns)
+   * - base, layout of record
+     - +0.440 (nominal rules)
+     - +0.135 (nominal rules)
+     - +0.387
+     - +0.122
+   * - ECO, layout of record
+     - +0.440 (nominal rules)
+     - +0.115 (nominal rules)
+     - +0.393
+     - +0.102
+   * - base, changed
+     - +0.373 (change stage)
+     - +0.121 (change stage)
+     - +0.373
+     - +0.122
+   * - ECO, changed
+     - +0.374 (change stage)
+     - +0.101 (change stage)
+     - +0.374
+     - +0.102
+
+The sign-off figures of the layouts of record come from runs/spare_cells.rst
+and those of the changed revisions from the release run
+(runs/release_1_1.rst). The flow's figures are those of the release build's
+route and ECO stage reports.
+
 The worst transition of the changed ECO revision is the CTRL read select
 (``rebuffer53598``, a buf_1 that already drove 99 fF), which the branch to
 spare_113_nand_0 takes from 0.629 ns to 0.739 ns. The estimate before
@@ -214,6 +263,24 @@ point of the old wiring; on the same layouts it adds one to ``spare_113_q``
 and one to ``u_csr.sticky[0]`` in both revisions. The figures of that run
 were not recorded in runs/signoff.csv.
 
+The first release run (from a clean clone of commit ``9f39780``) stopped at
+sign-off's size and equivalence checks, because ``make signoff`` did not
+build the changed RTL's synthesis that both configurations name; commit
+``3a898e4`` adds it. The second (commit ``3a898e4``) passed every check of
+the changed base revision that ended, frozen comparison, equivalence,
+parasitics, electrical and slack included, but the sign-off command was
+killed by the kernel for want of memory while its layout checks ran beside
+the kit's extra-rule DRC. That run also showed that the record check fails
+on a configuration with no row in runs/signoff.csv. Both changed revisions'
+rows were then written with ``--record`` on the checks that give the
+recorded figures (bench, size, placement, constraints, slack, power, routing,
+goals), on layouts byte for byte those of the release build (commit
+``829ddc0``). The whole sign-off of both changed revisions is the release
+run of runs/release_1_1.rst (commit ``829ddc0``): both gave SIGNOFF PASS with
+the release bars, the changed base revision with setup WNS +0.373 ns and hold
+WNS +0.122 ns, the changed ECO revision with +0.374 ns and +0.102 ns at 60 ps
+and a worst slew of 0.7427 ns at spare_113_nand_0/A against 0.75 ns.
+
 What failed or was not checked
 ------------------------------
 
@@ -223,4 +290,7 @@ What failed or was not checked
   sign-off's minimum rules, and it times the functional mode only. Sign-off
   times both modes at every corner.
 * The antenna repair by layer jumpers has only run with nothing to mend.
-* The kit's extra DRC rules were not run on the changed GDS.
+* The kit's extra DRC rules did not end on the changed base revision's GDS
+  (stopped after 3 h 02 min with 235 of 272 rules reported and only the
+  kit's 4 known M2.c1 markers, runs/release_1_1.rst) and were not run on the
+  changed ECO revision's GDS.
