@@ -264,6 +264,8 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 3.10
 
-The routed base layout of the release run:
+The routed base layout of record of release 1.1, drawn in the release build
+(the changed base revision differs from it only in the window of
+capon_change.png):
 
 .. image:: capon_routed.png

@@ -139,7 +139,17 @@ Own checks on the changed ECO revision::
 Hand-off views
 --------------
 
-HANDOFF
+``make handoff THREADS=8`` then ran in the same build, after the release run,
+and wrote the views of both delivered revisions from their DEF in 10
+minutes: GDS, abstract LEF, netlists with and without supplies, SDC, and
+SPEF and a Liberty timing model at each of the slow, typical and fast
+corners. Their SHA-256 sums are in runs/handoff_1_1.sha256. The GDS of each
+view is that of its changed revision (ec3afee2... and 224b22ae...). Each
+timing model was written in a session of its own corner, and each session
+warned that the model leaves out path exceptions with -through or -to, as
+doc/integration.rst describes.
+
+.. image:: capon_routed.png
 
 The change against the layouts of record
 ----------------------------------------
