@@ -12,8 +12,11 @@ SoC floorplan.
 Views
 -----
 
-``make handoff`` writes each revision's views to ``build/handoff/base`` and
-``build/handoff/eco``:
+From release 1.1 the delivered revisions are the metal-only changes of the
+two layouts of record, which carry the error interrupt (see "Release 1.1"
+below). ``make handoff`` writes each delivered revision's views, from its
+DEF, to ``build/handoff/base`` and ``build/handoff/eco``; the SHA-256 sums of
+the release build's views are in runs/handoff_1_1.sha256:
 
 .. list-table::
    :header-rows: 1
