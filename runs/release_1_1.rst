@@ -136,6 +136,32 @@ Own checks on the changed ECO revision::
    ok    clk: 19996 registers, insertion 2.267 to 2.626 ns, mean 2.422 ns, skew 0.360 ns (limit 0.9 ns)
    ok    func slow: worst clock slew 0.329 ns at clkbuf_2_2__f_clk/A (sg13g2_buf_16), 0 of 33618 pins over 0.75 ns
 
+Flow and sign-off
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow setup WNS (ns)
+     - flow hold WNS (ns)
+     - sign-off setup WNS (ns)
+     - sign-off hold WNS (ns)
+   * - changed base revision
+     - +0.373 (change stage)
+     - +0.121 (change stage)
+     - +0.373
+     - +0.122
+   * - changed ECO revision
+     - +0.374 (change stage)
+     - +0.101 (change stage, 60 ps)
+     - +0.374
+     - +0.102 (60 ps)
+
+The change stage times with sign-off's parasitics, so its figures and
+sign-off's agree to the picosecond; the layouts of record's flow and sign-off
+figures are in runs/spare_cells.rst and runs/metal_change.rst.
+
 Hand-off views
 --------------
 
