@@ -231,7 +231,9 @@ sign-off command's lock, design, bench, coverage and mutant checks on the
 layouts of record's description, its design and bench checks on the changed
 description (13 of 13 runs, the ``err_irq`` run included), and the flow
 through detailed routing with the slack, routing, early, floorplan,
-equivalence and ECO checks. CI builds no changed revision. The two commits
+equivalence and ECO checks. It ran again from a fresh clone of commit ``3d8c75d``, after the release
+run, in the same way, in 14 minutes, and passed. CI builds no changed
+revision. The two commits
 from there to the release commit add the changed RTL's synthesis to the
 prerequisites of ``make signoff`` and the changed revisions' rows to
 runs/signoff.csv; CI reads neither.
