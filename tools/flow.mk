@@ -53,6 +53,20 @@ prove = rm -rf $(5) && mkdir -p $(5)/rtl/in $(5)/layout/in && \
 		grep -m1 Verdict $(5)/$$proof/log.txt; \
 	done
 
+# the layout proof of prove on a bad netlist, in the same job: it passes only when eqcheck ends with
+# exit 1 and a difference, since exit 2 (no answer within budget_wall_s) decides nothing
+#  $(call refute,LAYOUT_NETLIST,SYNTH_DIR,PROOF_DIR)
+refute = rm -rf $(3) && mkdir -p $(3)/layout/in && proof=$$(realpath $(3))/layout && \
+	cp $(2)/synth_netlist_without_scan.v $$proof/in/golden.v && \
+	cp $(basename $(1))_without_scan.v $$proof/in/capon.v && \
+	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "constants: {scan_en: 0}" \
+		> $$proof/job.yaml && \
+	{ ( cd $$proof && eqcheck --config job.yaml > log.txt 2>&1 ); status=$$?; \
+	  grep -m1 'Found difference for' $$proof/log.txt; grep -m1 Verdict $$proof/log.txt; \
+	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $$proof/log.txt; then \
+		echo "equivalence: bad input refuted"; \
+	  else echo "equivalence: bad input not refuted (exit $$status)"; tail -5 $$proof/log.txt; exit 1; fi; }
+
 # the ECO: laypnr runs eco/eco.tcl on the routed base database
 eco_layout = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(1) FLOW_HOOKS=tools/hooks \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/eco.log eco/eco.tcl > /dev/null 2>&1 \
