@@ -32,3 +32,21 @@ change-check-%: $(CHANGE_BUILD)/%.def $(CHANGE_BUILD)/%.gds $(BUILD)/%.gds
 		--window $(CHANGE_BUILD)/$*/window.txt --work $(CHANGE_BUILD)/$*/drc \
 		--gds-record $(BUILD)/$*.gds --gds-changed $(CHANGE_BUILD)/$*.gds || status=1; \
 	exit $$status
+
+# the changed base layout's own layout proof against a bad input, which it must refute: the copy of
+# the netlist has the inverter that drives the interrupt-source register's D (change/err_irq.txt,
+# inv_0) turned into a buffer, so irq rises after reset
+FAULT_INSTANCE := spare_113_inv_0
+FAULT_MASTER := sg13g2_buf_2
+FAULT_PINS := Y=X
+CHANGE_FAULT ?= $(CHANGE_BUILD)/fault
+
+.PHONY: change-equiv-fault
+
+change-equiv-fault: $(CHANGE_BUILD)/final_netlist.v $(CHANGE_BUILD)/synth_netlist.v scripts/netlist_fault.py
+	rm -rf $(CHANGE_FAULT)/netlist && mkdir -p $(CHANGE_FAULT)/netlist
+	for netlist in final_netlist final_netlist_without_scan; do \
+		python3 scripts/netlist_fault.py --netlist $(CHANGE_BUILD)/$$netlist.v --output $(CHANGE_FAULT)/netlist/$$netlist.v \
+			--instance $(FAULT_INSTANCE) --master $(FAULT_MASTER) $(addprefix --pin ,$(FAULT_PINS)) || exit 1; \
+	done
+	$(call refute,$(CHANGE_FAULT)/netlist/final_netlist.v,$(CHANGE_BUILD),$(CHANGE_FAULT)/equiv)
