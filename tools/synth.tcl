@@ -43,7 +43,10 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
     foreach name $::env(SYNTH_DEFINES) { lappend defines -define $name }
 }
 read_rtl -top capon {*}$defines $sources
-read_sdc -read_dir /opt/signoff constraints/capon_func.sdc
+# the grade's constraints, from the make include
+set sdc constraints/capon_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} { set sdc $::env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates
 # the wrappers' sg13g2_slgcp_1 cells stay as instantiated; none are inferred
