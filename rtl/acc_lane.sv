@@ -42,6 +42,28 @@ module acc_lane (
         .gated_clk   (lane_clk)
     );
 
+`ifdef CAPON_GRADE_143
+    // memory clock gates
+    // Each memory has a gate of its own, enabled as the lane's, so that the clock tree can
+    // give the memory its read lead without moving the lane's registers.
+    logic re_mem_clk;
+    logic im_mem_clk;
+
+    clock_gate u_re_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gated_clk   (re_mem_clk)
+    );
+
+    clock_gate u_im_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gated_clk   (im_mem_clk)
+    );
+`endif
+
     // entry pipeline, three cycles to the read data
     logic [2:0] entry_valid;
     logic [2:0] entry_first;
@@ -84,6 +106,9 @@ module acc_lane (
 
     sram_2p_512x32 u_re_mem (
         .clk     (lane_clk),
+`ifdef CAPON_GRADE_143
+        .macro_clk (re_mem_clk),
+`endif
         .rst_n   (rst_n),
         .rd_en   (mem_rd_en),
         .rd_addr (mem_rd_addr),
@@ -95,6 +120,9 @@ module acc_lane (
 
     sram_2p_512x32 u_im_mem (
         .clk     (lane_clk),
+`ifdef CAPON_GRADE_143
+        .macro_clk (im_mem_clk),
+`endif
         .rst_n   (rst_n),
         .rd_en   (mem_rd_en),
         .rd_addr (mem_rd_addr),

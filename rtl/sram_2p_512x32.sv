@@ -1,5 +1,8 @@
 module sram_2p_512x32 (
     input  logic        clk,
+`ifdef CAPON_GRADE_143
+    input  logic        macro_clk,
+`endif
     input  logic        rst_n,
     input  logic        rd_en,
     input  logic [8:0]  rd_addr,
@@ -37,7 +40,11 @@ module sram_2p_512x32 (
 
     // port A reads, port B writes
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+`ifdef CAPON_GRADE_143
+        .A_CLK       (macro_clk),
+`else
         .A_CLK       (clk),
+`endif
         .A_MEN       (a_en),
         .A_WEN       (1'b0),
         .A_REN       (a_en),
@@ -54,7 +61,11 @@ module sram_2p_512x32 (
         .A_BIST_ADDR (9'd0),
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
+`ifdef CAPON_GRADE_143
+        .B_CLK       (macro_clk),
+`else
         .B_CLK       (clk),
+`endif
         .B_MEN       (b_en),
         .B_WEN       (b_en),
         .B_REN       (1'b0),
