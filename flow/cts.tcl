@@ -46,6 +46,7 @@ set target [expr {[mean_clock_arrival clk slow] - $sram_lead}]
 set moved 0
 foreach pin [sram_clock_pins] {
     set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {![string match sg13g2_buf* [[[$leaf getInst] getMaster] getName]]} continue
     set input [[$leaf getInst] findITerm A]
     set original [$input getNet]
     set best $original
@@ -75,12 +76,70 @@ foreach pin [sram_clock_pins] {
     }
 }
 puts "sram clocks: $moved leaves moved up, $unloaded buffers left without a load removed"
+
+# memories with clock gates of their own
+# the gate's clock input is moved up the tree instead, until the memory leads its own read
+# registers by sram_read_lead
+proc read_register_clocks {wrapper} {
+    set pins {}
+    foreach cell [get_cells *.rd_data* -filter "ref_name =~ sg13g2_*df*"] {
+        if {[string first $wrapper.rd_data [get_full_name $cell]] == 0} { lappend pins [get_pins -of_objects $cell -filter "name == CLK"] }
+    }
+    return $pins
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [slow_arrival $pin]}] }
+    expr {$sum / [llength $pins]}
+}
+if {[info exists sram_read_lead]} {
+    estimate_parasitics -placement
+    foreach gate [get_cells -quiet {*.u_re_gate.u_cell *.u_im_gate.u_cell}] {
+        set wrapper [string map {_gate.u_cell _mem} [get_full_name $gate]]
+        set macro_clock [get_pins -of_objects [get_cells *.u_macro -filter "full_name == $wrapper.u_macro"] -filter "name == A_CLK"]
+        set registers [read_register_clocks $wrapper]
+        set target [expr {[mean_arrival $registers] - $sram_read_lead}]
+        set input [[sta::sta_to_db_inst $gate] findITerm CLK]
+        set original [$input getNet]
+        set best $original
+        set best_gap [expr {abs([slow_arrival $macro_clock] - $target)}]
+        set net $best
+        while {$best_gap > 0.05} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$net getITerms]] > 8} continue
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set gap [expr {abs([slow_arrival $macro_clock] - $target)}]
+            if {$gap < $best_gap} {
+                set best $net
+                set best_gap $gap
+            }
+        }
+        if {[$input getNet] ne $best} {
+            $input disconnect
+            $input connect $best
+        }
+        if {$best ne $original} { remove_unloaded $original }
+        estimate_parasitics -placement
+        puts [format "%s: lead %.3f ns over its read registers" $wrapper [expr {[mean_arrival $registers] - [slow_arrival $macro_clock]}]]
+    }
+}
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 set sram_report [open $build/reports/sram_clocks.txt w]
 puts $sram_report [format "registers' mean %.3f ns" $mean]
 foreach pin [sram_clock_pins] {
     puts $sram_report [format "%-60s %.3f ns, lead %.3f ns" [get_full_name $pin] [slow_arrival $pin] [expr {$mean - [slow_arrival $pin]}]]
+}
+if {[info exists sram_read_lead]} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"] {
+        set wrapper [string range [get_full_name $pin] 0 [string last .u_macro [get_full_name $pin]]-1]
+        set registers [read_register_clocks $wrapper]
+        puts $sram_report [format "%-60s lead %.3f ns over its read registers" $wrapper [expr {[mean_arrival $registers] - [slow_arrival $pin]}]]
+    }
 }
 close $sram_report
 

@@ -84,6 +84,7 @@ puts [format "core height %.2f um, channels %.2f um with halos" $core_h $channel
 # bands from west to east
 proc snap {value grid} { expr {ceil($value / $grid) * $grid} }
 set input_w [snap [expr {max(100.0, [area_of u_snap_in] / $input_utilization / $core_h)}] $site_width]
+if {[info exists input_width]} { set input_w $input_width }
 set x0 $core_margin_x
 set y0 $core_margin_y
 set y1 [expr {$y0 + $core_h}]
@@ -98,6 +99,8 @@ set east_x [expr {$stv_x1 + $stv_w + $macro_halo}]
 set halo_area [expr {8 * ($cov_w + 2 * $macro_halo) * ($cov_h + $macro_halo) + 2 * ($fac_w + 2 * $macro_halo) * ($fac_h + $macro_halo) + 4 * ($stv_w + 2 * $macro_halo) * ($stv_h + $macro_halo)}]
 set column_free [expr {($east_x - $x0) * $core_h - $halo_area}]
 set east_w [snap [expr {max($east_minimum, ($cell_area / $utilization - $column_free) / $core_h)}] $site_width]
+# a speed grade keeps the outline of record and takes the utilization that its cells give
+if {[info exists die_width]} { set east_w [expr {$die_width - 2 * $core_margin_x - ($east_x - $x0)}] }
 set core_w [snap [expr {$east_x - $x0 + $east_w}] $site_width]
 set die_w [expr {$core_w + 2 * $core_margin_x}]
 set die_h [expr {$core_h + 2 * $core_margin_y}]
@@ -237,7 +240,23 @@ set_io_pin_constraint -region left:* -pin_names [port_names {snap_data[*] snap_v
 set_io_pin_constraint -region right:* -pin_names [port_names {pix_data[*] pix_valid pix_ready}]
 set_io_pin_constraint -region top:$east_lo-$east_hi -pin_names [port_names {ahb_* hclk hresetn irq}]
 set_io_pin_constraint -region bottom:$east_lo-$east_hi -pin_names [port_names {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+# a speed grade takes every pin of the layout of record, so that it drops into the same floorplan
+if {[info exists pin_record]} {
+    set def_text [read [open $pin_record]]
+    set pins_section [string range $def_text [string first "\nPINS " $def_text] [string first "\nEND PINS" $def_text]]
+    regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units
+    set scale [expr {1.0 / $def_units}]
+    set placed 0
+    foreach {all name layer x1 y1 x2 y2 x y} [regexp -all -inline {\- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pins_section] {
+        place_pin -pin_name $name -layer $layer -location [list [expr {$x * $scale}] [expr {$y * $scale}]] \
+            -pin_size [list [expr {($x2 - $x1) * $scale}] [expr {($y2 - $y1) * $scale}]]
+        incr placed
+    }
+    if {$placed != [llength [get_ports *]]} { error "pin record $pin_record gives $placed of [llength [get_ports *]] pins" }
+    puts "pins: $placed placed as in $pin_record"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+}
 
 # scan flops replace the plain ones before the grid is built
 source flow/scan_swap.tcl

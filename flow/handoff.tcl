@@ -1,4 +1,8 @@
-source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_DIR)

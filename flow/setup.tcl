@@ -1,4 +1,9 @@
-source flow/settings.tcl
+# the speed grade's settings, or the 130 MHz grade's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set build $::env(FLOW_BUILD)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,7 +58,7 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 # shift is timed beside func in every stage, so that hold repair pads the scan chains and the
 # lockup latch too; the corners' scenes belong to func
 proc read_constraints {} {
-    read_sdc -mode func constraints/capon_func.sdc
+    read_sdc -mode func $::func_sdc
     read_sdc -mode shift constraints/capon_shift.sdc
 }
 set_mode func

@@ -169,11 +169,22 @@ def utilization(args, sizes):
     synthesized = cell_area(synthesized_masters(args.synth), sizes)
     placed = cell_area([c["master"] for c in layout[2]], sizes)
     at_synthesis = synthesized / free
-    failed = abs(at_synthesis - args.target) > args.tolerance
-    verdict = "FAIL" if failed else "ok  "
     print(f"note  core {core_area:.0f} um2 less {blocked:.0f} um2 of SRAMs and halos: {free:.0f} um2 free")
-    print(f"{verdict}  synthesized cell area {synthesized:.0f} um2: {100 * at_synthesis:.2f}% of the free core, "
-          f"target {100 * args.target:g}% within {100 * args.tolerance:g} point")
+    if args.outline_of:
+        # a speed grade keeps the outline of record and reports the utilization that its cells give
+        record = read_def(args.outline_of)
+        _, record_core, record_blocked = free_core(record, sizes, args.halo)
+        failed = record[0] != layout[0] or abs(record_core - record_blocked - free) > 1.0
+        verdict = "FAIL" if failed else "ok  "
+        print(f"{verdict}  die {layout[0]} and free core {free:.0f} um2, against {record[0]} and "
+              f"{record_core - record_blocked:.0f} um2 in {args.outline_of}")
+        print(f"note  synthesized cell area {synthesized:.0f} um2: {100 * at_synthesis:.2f}% of the free core, "
+              f"reported on the outline of record")
+    else:
+        failed = abs(at_synthesis - args.target) > args.tolerance
+        verdict = "FAIL" if failed else "ok  "
+        print(f"{verdict}  synthesized cell area {synthesized:.0f} um2: {100 * at_synthesis:.2f}% of the free core, "
+              f"target {100 * args.target:g}% within {100 * args.tolerance:g} point")
     print(f"note  placed cell area {placed:.0f} um2: {100 * placed / free:.2f}% of the free core "
           f"({100 * (placed / synthesized - 1):+.1f}% from synthesis)")
     return failed
@@ -199,6 +210,8 @@ def main():
     parser.add_argument("--limit", type=float, default=0.02, help="largest hold-buffer share of the cell area")
     parser.add_argument("--target", type=float, default=0.56, help="utilization at synthesis")
     parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--outline-of", help="layout of record whose outline and free core the layout keeps; "
+                        "the utilization is then reported, not held to the target")
     parser.add_argument("--halo", type=float, default=10.0, help="um, where the DEF gives none")
     parser.add_argument("--aspect-min", type=float, default=3.5)
     parser.add_argument("--aspect-max", type=float, default=4.5)

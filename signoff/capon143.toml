@@ -1,0 +1,23 @@
+include = ["signoff/capon143.limits.toml", "signoff/capon_common.toml"]
+design = "design143.json"
+name = "capon143"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/capon143_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capon_shift.sdc"]
+
+[files]
+synth = "build/flow143/synth.v"
+def = "build/flow143/final.def"
+gds = "build/flow143/final.gds"
+
+# the drop-in: the SoC takes the grade into the floorplan of the 130 MHz grade
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the speed grade keeps the ports, pins, pin order and outline of the 130 MHz grade's base layout of record, so that the SoC takes either grade into the same floorplan"
