@@ -69,6 +69,9 @@ module csr #(
   // CTRL.ERR_IRQ_EN, the error interrupt's enable (release 1.1, a metal-only change)
   logic        cfg_err_irq_en;
 `endif
+`ifdef CAPON_ALIVE_LATE
+  logic        alive_early;
+`endif
 
   sync_2ff u_req_sync (
     .clk  (clk),
@@ -77,6 +80,20 @@ module csr #(
     .q    (req_sync)
   );
 
+`ifdef CAPON_ALIVE_LATE
+  // The 143 MHz grade sets the flag one clk cycle later. At 7.0 ns the third
+  // clk edge comes early enough for an access 34 ns after rst_n rises to get
+  // OKAY, inside the interface's 35 ns bound for ERROR.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive_early <= 1'b0;
+      core_alive  <= 1'b0;
+    end else begin
+      alive_early <= 1'b1;
+      core_alive  <= alive_early;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_alive <= 1'b0;
@@ -84,6 +101,7 @@ module csr #(
       core_alive <= 1'b1;
     end
   end
+`endif
 
   // request decode, qualified by the synchronized request
   assign start_access = (state == IDLE) & req_sync;
