@@ -407,19 +407,45 @@ access taken before the core leaves reset is never performed after it.
 
 An access whose address phase is less than 35 ns after rst_n rises gets
 ERROR. Every access whose address phase is 80 ns or more after rst_n rises is
-performed normally. One that comes in between gets either response. The lower
-bound holds for every phase of the two clocks, because the core leaves reset
-at the second clk edge after rst_n rises and sets the core-alive flag at the
-third (more than 15.38 ns after rst_n), and the bridge sees the flag two hclk
-edges later and decides on the access one hclk cycle after its address
-phase.
+performed normally. One that comes in between gets either response. Both
+bounds hold for every phase of the two clocks, in both speed grades.
+
+The core leaves reset at the second clk edge after rst_n rises and sets the
+core-alive flag at the next edge. The 143 MHz grade sets the flag one clk edge
+later, because three periods of 7.0 ns would let an access 34 ns after rst_n
+get OKAY. The flag therefore rises more than n - 1 and at most n clk periods
+after rst_n, with n = 3 at 130 MHz and n = 4 at 143 MHz. The bridge samples
+the flag through a two-flop synchronizer and decides on an access one hclk
+cycle after its address phase. An access gets OKAY only if the flag rose more
+than one hclk cycle (20 ns) before its address phase, and always gets it if
+the flag rose two hclk cycles or more before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - speed grade
+     - clk period
+     - flag rises after rst_n
+     - ERROR for address phases up to
+     - OKAY for address phases from
+   * - 130 MHz
+     - 7.692 ns
+     - 15.38 to 23.08 ns
+     - 35.38 ns
+     - 63.08 ns
+   * - 143 MHz
+     - 7.0 ns
+     - 21.0 to 28.0 ns
+     - 41.0 ns
+     - 68.0 ns
 
 The minimum length follows from the bridge dropping a waiting request. The
 bridge sees the core-alive flag fall within 3 hclk edges (60 ns) of rst_n
 falling and drops its request at the next edge, so the request is low 80 ns
 after assertion. The core samples the request no earlier than 3 clk edges
-after rst_n rises (15.4 ns), so rst_n must stay low for 64.6 ns. The 100 ns
-minimum leaves 35 ns of margin and spans 13 clk edges, enough for every memory
+after rst_n rises (15.4 ns, or 14.0 ns at 143 MHz), so rst_n must stay low for
+64.6 ns (66.0 ns at 143 MHz). The 100 ns minimum leaves at least 34 ns of
+margin and spans 13 clk edges (14 at 143 MHz), enough for every memory
 wrapper to go idle.
 
 Fabric reset alone
