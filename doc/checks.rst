@@ -257,6 +257,32 @@ and, in a second run, to 1.2 ns of transition. The check failed on each of
 these two files, on every clock and in both modes, and the ECO configuration
 keeps both as faults that it must catch.
 
+Metal-only change
+-----------------
+
+``make change-equiv`` proves each changed revision equal to the changed RTL in
+two proofs that chain: the changed RTL's own synthesis against the RTL, then
+the changed layout's netlist against that synthesis, register by register,
+with scan_en held low and the scan outputs taken off both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result
+   * - ``change-equiv-fault``
+     - a copy of the changed base layout's netlist with the inverter that
+       drives the interrupt-source register's D (spare_113_inv_0) made a
+       buffer, given to the layout proof with its own settings and budget
+     - must end not equivalent with a counterexample; the target fails when
+       the proof passes or gives no answer
+
+The layout proof refuted that copy in 4.1 s, at the output irq 3 clk and 3
+hclk edges after reset (runs/change_equiv_fault.rst). A read-back fault of the
+same change (spare_113_nand_1 made an AND2) gave no answer within the 900 s
+budget, and the target failed on it as it must.
+
 Not covered
 -----------
 
