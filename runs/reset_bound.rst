@@ -44,8 +44,8 @@ SIM_JOBS=2``), one build folder for each set of defines:
      - CAPON_ERR_IRQ
      - 7.692 ns
 
-At a30cc6f no RTL file reads ``CAPON_GRADE_143`` yet, so the grade's timing
-structure was not part of these runs.
+Commit a30cc6f holds the grade's own clock gate for each covariance SRAM
+under ``CAPON_GRADE_143``, so the grade's runs include it.
 
 The locked reset sweep without the extra stage
 ----------------------------------------------
@@ -57,24 +57,25 @@ quote::
    test reset_sweep
    one access takes 9 hclk cycles
    BENCH PASS
-   - Verilator: $finish at 231us; walltime 0.447 s; speed 516.629 us/s
+   - Verilator: $finish at 231us; walltime 0.467 s; speed 495.009 us/s
 
    test reset_sweep
    one access takes 8 hclk cycles
    BENCH PASS
-   - Verilator: $finish at 220us; walltime 0.429 s; speed 512.311 us/s
+   - Verilator: $finish at 220us; walltime 0.438 s; speed 502.226 us/s
 
 The sweep's reads less than 35 ns after rst_n are at 21.0 to 34.5 ns. Only
 the last one can get OKAY, and only where the first clk edge comes less than
 0.5 ns after rst_n rises. That puts the flag before the hclk edge 20 ns ahead
 of the address phase. A copy of the testbench with four monitor lines
-(not committed) printed the first clk edge after rst_n at that read. Over 200
+(/var/cache/reset/probe, not committed) printed the first clk edge after rst_n at that read. Over 200
 runs with ``+hclk_phase_ns`` from 0.0 to 19.9 ns in 0.1 ns steps, the edge
 came 0.5 to 1.4 ns after rst_n. The 0.5 ns case puts the flag on the hclk
 edge itself, and the simulator's event order gave ERROR. The locked bench at
 all 200 phases passed on both the no_late and grade143 builds.
 
-A second copy of the testbench (not committed) added one test that reads
+A second copy of the testbench (/var/cache/reset/bound, not committed) added
+one test that reads
 REG_ID at leads of 30.02 to 85.02 ns after rst_n rises, in 0.5 ns steps, with
 the address phase at each of seven hclk edges in turn, which puts the first
 clk edge after rst_n at seven positions. It ran at ten hclk phases
@@ -124,32 +125,32 @@ run passed in both, and the workload gave the same figure at both periods.
      - design143.json at 7.0 ns, CPU time
      - design.json at 7.692 ns, CPU time
    * - workload
-     - PASS, 3.0 s
+     - PASS, 2.9 s
      - PASS, 2.9 s
    * - full_scale
-     - PASS, 4.6 s
-     - PASS, 4.8 s
+     - PASS, 4.7 s
+     - PASS, 4.5 s
    * - stall
-     - PASS, 3.0 s
+     - PASS, 3.1 s
      - PASS, 3.0 s
    * - edges (seed 11)
-     - PASS, 5.5 s
-     - PASS, 6.1 s
+     - PASS, 5.9 s
+     - PASS, 6.0 s
    * - rst_core (seed 12)
-     - PASS, 2.8 s
-     - PASS, 4.0 s
+     - PASS, 3.1 s
+     - PASS, 2.9 s
    * - ahb_errors
      - PASS, 0.03 s
-     - PASS, 0.03 s
+     - PASS, 0.02 s
    * - reset_sweep (seed 13)
      - PASS, 0.46 s
      - PASS, 0.43 s
    * - reset_sweep (seed 14, hclk phase 11.7 ns)
-     - PASS, 0.43 s
-     - PASS, 0.66 s
+     - PASS, 0.45 s
+     - PASS, 0.42 s
    * - err_irq (seed 15)
-     - PASS, 1.6 s
      - PASS, 1.5 s
+     - PASS, 1.7 s
    * - FIGURE gate_cycles (workload)
      - 5848
      - 5848
@@ -180,8 +181,6 @@ Not checked
 
 * The locked bench has no run that fails without the extra stage. Only the
   uncommitted copy of the testbench above showed the fault.
-* The grade's timing structure under ``CAPON_GRADE_143``, which was not in
-  the commit that these runs took.
 * Synthesized and routed netlists of the grade, and the four-state check at
   7.0 ns.
 * The extra flop is outside the equivalence proof of the grade against
