@@ -64,23 +64,22 @@ quote::
    BENCH PASS
    - Verilator: $finish at 220us; walltime 0.438 s; speed 502.226 us/s
 
-The sweep's reads less than 35 ns after rst_n are at 21.0 to 34.5 ns. Only
-the last one can get OKAY, and only where the first clk edge comes less than
-0.5 ns after rst_n rises. That puts the flag before the hclk edge 20 ns ahead
-of the address phase. A copy of the testbench with four monitor lines
-(/var/cache/reset/probe, not committed) printed the first clk edge after rst_n at that read. Over 200
-runs with ``+hclk_phase_ns`` from 0.0 to 19.9 ns in 0.1 ns steps, the edge
-came 0.5 to 1.4 ns after rst_n. The 0.5 ns case puts the flag on the hclk
-edge itself, and the simulator's event order gave ERROR. The locked bench at
-all 200 phases passed on both the no_late and grade143 builds.
+The sweep's reads less than 35 ns after rst_n are at 21.0 to 34.5 ns. Only the
+last one can get OKAY, and only where the first clk edge comes less than 0.5
+ns after rst_n rises. That puts the flag before the hclk edge 20 ns ahead of
+the address phase. A copy of the testbench with four monitor lines
+(/var/cache/reset/probe, not committed) printed the first clk edge after rst_n
+at that read. Over 200 runs with ``+hclk_phase_ns`` from 0.0 to 19.9 ns in 0.1
+ns steps, the edge came 0.5 to 1.4 ns after rst_n. The 0.5 ns case puts the
+flag on the hclk edge itself, and the simulator's event order gave ERROR. The
+locked bench at all 200 phases passed on both the no_late and grade143 builds.
 
 A second copy of the testbench (/var/cache/reset/bound, not committed) added
-one test that reads
-REG_ID at leads of 30.02 to 85.02 ns after rst_n rises, in 0.5 ns steps, with
-the address phase at each of seven hclk edges in turn, which puts the first
-clk edge after rst_n at seven positions. It ran at ten hclk phases
-from 2.90 to 3.35 ns, 777 reads each. Its reads show the fault without the
-stage, at 7.0 ns, hclk phase 2.90 ns::
+one test that reads REG_ID at leads of 30.02 to 85.02 ns after rst_n rises, in
+0.5 ns steps, with the address phase at each of seven hclk edges in turn,
+which puts the first clk edge after rst_n at seven positions. It ran at ten
+hclk phases from 2.90 to 3.35 ns, 777 reads each. Its reads show the fault
+without the stage, at 7.0 ns, hclk phase 2.90 ns::
 
    BOUND lead 34.52 first_clk 0.120 response  OKAY
 
