@@ -37,7 +37,7 @@ include tools/flow.mk
 -include mk/checks.mk
 include mk/change.mk
 
-.PHONY: synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
+.PHONY: grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -173,6 +173,13 @@ runs/capon_change.png: $(CHANGE)/final.gds $(BUILD)/final.gds scripts/change_pic
 		-rd window=$(CHANGE)/final/window.txt -rd svg=$(BUILD)/change.svg > $(BUILD)/logs/change_picture.log 2>&1
 	magick -font DejaVu-Sans $(BUILD)/change.svg -colors 32 $@
 
+# the grade's changes for timing keep the cycle behaviour of design.json's RTL: the grade's RTL without its
+# one cycle change, the late core-alive flag, is proved equal to design.json's
+GRADE_TIMING_DEFINES = $(filter-out CAPON_ALIVE_LATE,$(call design_defines,design143.json))
+grade-rtl-equiv:
+	mkdir -p build/grade_rtl_equiv
+	$(call rtl_equivalence,$(call design_files,design.json),$(call design_defines,design.json),$(GRADE_TIMING_DEFINES),$(realpath build)/grade_rtl_equiv)
+
 # checks
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/place.def
@@ -200,6 +207,9 @@ eco-equiv: $(BUILD)/eco_netlist.v $(BUILD)/final_netlist.v
 RECORD_LAYOUTS := $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/eco.def $(BUILD)/eco.gds
 RECORD_SUMS := runs/layouts_of_record.sha256
 CHANGED_LAYOUTS := $(CHANGE)/final.def $(CHANGE)/final.gds $(CHANGE)/eco.def $(CHANGE)/eco.gds
+CHANGED_SUMS := runs/changed_revisions.sha256
+GRADE_LAYOUTS = build/flow143/final.def build/flow143/final.gds build/flow143/eco.def build/flow143/eco.gds \
+	build/flow143/final_netlist.v build/flow143/eco_netlist.v
 CHANGE_SIGNOFF := signoff/capon_change.toml
 ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
 # 1 signs off the layouts of record again even where they are byte for byte those signed off
@@ -211,7 +221,7 @@ RECORD_SIGNOFF ?= 0
 # checks come from mk/checks.mk, and without that file the target own-checks is missing and this
 # target fails
 # the changed revisions' configurations name the changed RTL's own synthesis as their synthesized netlist
-signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
+signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v grade-layouts
 	status=0; \
 	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(RECORD_SUMS); then \
 		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again"; \
@@ -222,13 +232,37 @@ signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_
 		$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
 		$(MAKE) -k eco-frozen eco-equiv eco-targets || status=1; \
 	fi; \
-	signoff run $(SIGNOFF_FLAGS) $(CHANGE_SIGNOFF) || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(CHANGE)/final.def CHECK_NETLIST=$(CHANGE)/final_netlist.v || status=1; \
-	signoff run $(SIGNOFF_FLAGS) $(ECO_CHANGE_SIGNOFF) || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(CHANGE)/eco.def CHECK_NETLIST=$(CHANGE)/eco_netlist.v || status=1; \
-	$(MAKE) -k change-check change-equiv || status=1; \
-	$(MAKE) eco-targets ECO_CONFIG=$(ECO_CHANGE_SIGNOFF) ECO_DEF=$(CHANGE)/eco.def || status=1; \
+	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(CHANGED_SUMS); then \
+		echo "changed revisions: byte for byte those of $(CHANGED_SUMS), not signed off again"; \
+	else \
+		signoff run $(SIGNOFF_FLAGS) $(CHANGE_SIGNOFF) || status=1; \
+		$(MAKE) own-checks CHECK_DEF=$(CHANGE)/final.def CHECK_NETLIST=$(CHANGE)/final_netlist.v || status=1; \
+		signoff run $(SIGNOFF_FLAGS) $(ECO_CHANGE_SIGNOFF) || status=1; \
+		$(MAKE) own-checks CHECK_DEF=$(CHANGE)/eco.def CHECK_NETLIST=$(CHANGE)/eco_netlist.v || status=1; \
+		$(MAKE) -k change-check change-equiv || status=1; \
+		$(MAKE) eco-targets ECO_CONFIG=$(ECO_CHANGE_SIGNOFF) ECO_DEF=$(CHANGE)/eco.def || status=1; \
+	fi; \
+	$(MAKE) GRADE=143 grade-signoff || status=1; \
 	exit $$status
+
+# the 143 MHz grade: both revisions, each by the sign-off command and the project's own checks, then the
+# ECO's frozen, equivalence and target checks, and the proof that the grade's timing changes keep the RTL
+grade-layouts: $(BUILD)/final.def
+	$(MAKE) GRADE=143 $(GRADE_LAYOUTS)
+
+grade-signoff:
+	status=0; \
+	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
+	$(MAKE) -k eco-frozen eco-equiv eco-targets grade-rtl-equiv || status=1; \
+	exit $$status
+
+# after the changed revisions are signed off
+changed-checksums: $(CHANGED_LAYOUTS)
+	{ echo "# DEF and GDS of release 1.1's changed revisions as signed off in its release run (runs/release_1_1.rst), written by make changed-checksums"; \
+	  sha256sum $(CHANGED_LAYOUTS); } > $(CHANGED_SUMS)
 
 # after the layouts of record are signed off
 record-checksums: $(RECORD_LAYOUTS)

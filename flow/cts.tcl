@@ -87,6 +87,19 @@ proc read_register_clocks {wrapper} {
     }
     return $pins
 }
+proc distance {driver load} {
+    if {$driver eq "NULL"} { return 1e9 }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDefUnits])}
+}
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [slow_arrival $pin]}] }
@@ -109,10 +122,13 @@ if {[info exists sram_read_lead]} {
             if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
             set net [[[$driver getInst] findITerm A] getNet]
             if {[llength [$net getITerms]] > 8} continue
+            # a trunk far away gives the gate a slow edge on a long wire, which the tree's repair leaves
+            if {[distance [$net getFirstOutput] $input] > $sram_gate_reach} break
             $input disconnect
             $input connect $net
             estimate_parasitics -placement
             set gap [expr {abs([slow_arrival $macro_clock] - $target)}]
+            if {[worst_load_slew $net] > $sram_gate_slew} continue
             if {$gap < $best_gap} {
                 set best $net
                 set best_gap $gap

@@ -14,4 +14,14 @@ set pin_record build/flow/final.def
 # each covariance memory's own gate is moved up the tree until the memory leads its own read
 # registers by this much on estimated wires, which extraction shortens by about a sixth; the read
 # needs 0.55 ns derated at 7.0 ns
-set sram_read_lead 0.85
+set sram_read_lead 1.0
+# the gate's clock input may join a trunk up to this far from its driver, as long as no load of that
+# trunk gets an edge slower than sram_gate_slew on estimated wires, which extraction confirmed within
+# a tenth; the covariance lanes' leaf buffers have their parents up to 2 mm away
+set sram_gate_reach 2500.0
+set sram_gate_slew 0.55
+
+# timing repair
+# at 7.0 ns the routed repair stopped 0.1 ns short of its margin to save area, with a third of the
+# core's cell area still free
+set area_per_period 10

@@ -53,8 +53,8 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     set section launch
     foreach line [split $text \n] {
         if {[string match "*data arrival time*" $line]} { set section capture }
-        if {[regexp {^\s+(-?[\d.]+) [\^v] \S+/A_CLK \(} $line -> time] && $section eq "launch"} { set launch $time }
-        if {[regexp {^\s+(-?[\d.]+) [\^v] (\S+)/CLK \(} $line -> time pin] && $section eq "capture"} { set capture [expr {$time - $period}] }
+        if {[regexp {(-?[\d.]+) [\^v] \S+/A_CLK \(} $line -> time] && $section eq "launch"} { set launch $time }
+        if {[regexp {(-?[\d.]+) [\^v] (\S+)/CLK \(} $line -> time pin] && $section eq "capture"} { set capture [expr {$time - $period}] }
         if {[regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism} $line -> value]} { set crpr $value }
         if {[regexp {^\s+(-?[\d.]+)\s+slack} $line -> value]} { set slack $value }
     }
