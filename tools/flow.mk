@@ -86,3 +86,30 @@ eco_equivalence = rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/in && \
 handoff_view = FLOW_INPUT=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(3) HANDOFF_SDC="$(4)" HANDOFF_SPEF=$(5) \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(3)/handoff_$(2).log flow/handoff.tcl > /dev/null 2>&1 \
 	|| { grep -E 'ERROR|Error' $(3)/handoff_$(2).log | tail -20; exit 1; }
+
+# two RTL revisions against each other, in three proofs that chain: each revision's synthesized netlist
+# against its RTL, guided by its synthesis stages, and the two netlists register by register, where a
+# copy of a clock gate stands for the gate that it copies
+#  $(call rtl_equivalence,RTL_FILES,GOLDEN_DEFINES,REVISED_DEFINES,PROOF_DIR)
+rtl_equivalence = rm -rf $(4) && \
+	$(call synthesize,$(4)/golden/synth,$(1),$(2)) && $(call synthesize,$(4)/revised/synth,$(1),$(3)) && \
+	for side in golden revised; do \
+		defines="$(2)"; [ $$side = revised ] && defines="$(3)"; \
+		mkdir -p $(4)/$$side/rtl/in && \
+		gatesyn ref --top capon $$(for d in $$defines; do printf -- '-D %s ' $$d; done) $(foreach l,$(SLOW_LIBS),--lib $(l)) \
+			-o $(4)/$$side/rtl/in/ref.v $(addprefix $(4)/$$side/synth/rtl_copy/,$(1)) > $(4)/$$side/ref.log 2>&1 && \
+		cp $(4)/$$side/synth/synth.v $(4)/$$side/rtl/in/capon.v && cp -r $(4)/$$side/synth/hints $(4)/$$side/rtl/in/hints && \
+		printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/capon.v', 'in/ref.v.boxes']" \
+			$(equiv_common) "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/hints']" \
+			> $(4)/$$side/rtl/job.yaml && \
+		( cd $(4)/$$side/rtl && eqcheck --config job.yaml > log.txt 2>&1 ) \
+		|| { echo "equivalence: the $$side RTL proof failed"; tail -20 $(4)/$$side/rtl/log.txt; exit 1; }; \
+		echo "$$side RTL: $$(grep -m1 Verdict $(4)/$$side/rtl/log.txt)"; \
+	done && \
+	mkdir -p $(4)/netlists/in && cp $(4)/golden/synth/synth.v $(4)/netlists/in/golden.v && \
+	cp $(4)/revised/synth/synth.v $(4)/netlists/in/capon.v && \
+	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "registers: paired" "cloned_gates: allow" \
+		> $(4)/netlists/job.yaml && \
+	( cd $(4)/netlists && eqcheck --config job.yaml > log.txt 2>&1 ) \
+	|| { echo "equivalence: the netlist proof failed"; tail -20 $(4)/netlists/log.txt; exit 1; }; \
+	echo "netlists: $$(grep -m1 Verdict $(4)/netlists/log.txt)"

@@ -25,3 +25,9 @@ proc repair_on_routes_frozen {setup_margin hold_margin slew_margin extraction dr
 proc wiring_faults {} {
     check_wiring
 }
+
+# repair's price of area against slack, where the settings give one; by default repair stops
+# where 1% of the period costs more than about 3% of area
+if {[info exists ::area_per_period]} {
+    set_opt_config -area_per_period $::area_per_period
+}
