@@ -92,7 +92,50 @@ the block.
 
 VDD and VSS are the TopMetal2 straps of the block's grid, 2.2 um wide at a
 75.6 um pitch. The top must connect every strap. The static drop that sign-off
-reads assumes that the block is fed at all of its TopMetal2 straps.
+reads assumes that the block is fed at all of its TopMetal2 straps, and the
+drop with the feed that the SoC's grid gives is in "Supply feed" below.
+
+Supply feed
+-----------
+
+The block's supply pins are 16 horizontal TopMetal2 straps for each of VDD and
+VSS, interleaved, which run the length of the block from 3.84 um inside the
+west edge to 3.84 um inside the east edge. TopMetal2 is the kit's top metal,
+so nothing of the SoC can lie above them, and the supply enters at their ends.
+The SoC's grid must meet both ends of every strap, on the west and the east
+edge. The vertical TopMetal1 straps beneath them are not pins, and the
+abstract shows TopMetal1 only as a blockage.
+
+With the supply entering at the TopMetal2 ends alone, the block's static drop
+is within the specification's 3% on both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - power
+     - VDD
+     - VSS
+     - run
+   * - release 1.1, changed base revision
+     - 117.0 mW
+     - 1.64% (19.7 mV)
+     - 1.62% (19.4 mV)
+     - capon-change-feed-tm2
+   * - 143 MHz grade, first routed layout
+     - 127.1 mW
+     - 1.82% (21.8 mV)
+     - 1.81% (21.7 mV)
+     - capon143-feed-tm2
+
+The worst point lies near the middle of the strip, and the SoC's own drop up
+to the strap ends adds to it, so the SoC's grid must deliver the strap ends
+within 1.18% of the supply for the grade and 1.36% for release 1.1. Feeding
+the TopMetal1 ends on the north and south edges as well would take the drop of
+release 1.1 to 1.07% on VDD and 1.06% on VSS (capon-change-feed-edges), but
+only the 22 VDD and 23 VSS TopMetal1 straps in the westmost 400 um and the
+eastmost 1,270 um reach those edges, and none of them is a pin. The records
+of these runs are in runs/supply_feed.rst.
 
 Clocks, resets and test
 -----------------------
