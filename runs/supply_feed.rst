@@ -43,8 +43,8 @@ The supply wiring (SPECIALNETS) of release 1.1's base layout of record, its
 changed base revision, the release 1.0 layout rebuilt below and the 143 MHz
 grade's first routed layout (build/flow143/final.def of 08:25, MD5 6ea21996)
 is the same text, line for line, and the generator wrote the same feed points
-from each. One pair of feed files therefore serves both grades. The grade's
-later layouts were not compared.
+from each. So is the grade's routed layout of 09:45 (MD5 70d693d5). One pair
+of feed files therefore serves both grades.
 
 Drop by rail and feed
 ---------------------
