@@ -5,6 +5,7 @@ set cov_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set fac_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set stv_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set func_sdc constraints/capon_func.sdc
+set shift_sdc constraints/capon_shift.sdc
 
 # floorplan
 # utilization is standard-cell area over the core less the macros and their halos

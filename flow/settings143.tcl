@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 # constraints
 set func_sdc constraints/capon143_func.sdc
+set shift_sdc constraints/capon143_shift.sdc
 
 # floorplan
 # the outline, SRAM places and pins of the 130 MHz grade's base layout of record, so that the SoC

@@ -59,7 +59,7 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 # lockup latch too; the corners' scenes belong to func
 proc read_constraints {} {
     read_sdc -mode func $::func_sdc
-    read_sdc -mode shift constraints/capon_shift.sdc
+    read_sdc -mode shift $::shift_sdc
 }
 set_mode func
 read_constraints

@@ -22,7 +22,7 @@ own-checks:
 
 # clock tables, one for each mode and corner
 CLOCK_SDC_func := $(FUNC_SDC)
-CLOCK_SDC_shift := constraints/capon_shift.sdc
+CLOCK_SDC_shift := $(SHIFT_SDC)
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow typ fast
 spef_of = $(if $(filter extracted,$(CHECK_PARASITICS)),$(CHECK_DIR)/parasitics/$(1).spef,$(if $(filter estimated,$(CHECK_PARASITICS)),,$(error CHECK_PARASITICS is extracted or estimated)))
@@ -95,3 +95,14 @@ ECO_DEF ?= $(BUILD)/eco.def
 eco-targets:
 	python3 scripts/check_eco_targets.py --config $(ECO_CONFIG) --def $(ECO_DEF) \
 		--hold-uncertainty 0.06 --max-transition 0.75 --work build/checks/eco_targets
+
+# the worst setup path of each cause that the 143 MHz trial grouped, for the run records
+$(CHECK_DIR)/path_causes.tsv: $(CHECK_DEF) scripts/path_causes.tcl $(CLOCK_SDC_func) $(call spef_of,slow)
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CLOCK_SDC_func) CHECK_SPEF=$(call spef_of,slow) CHECK_TABLE=$@.part \
+		timeout $(CHECK_TIME_LIMIT) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/path_causes.tcl > $(CHECK_DIR)/path_causes.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/path_causes.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: path-causes
+path-causes: $(CHECK_DIR)/path_causes.tsv
+	cat $<

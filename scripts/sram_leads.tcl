@@ -45,7 +45,9 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
         if {[string first $wrapper.rd_data [get_full_name $cell]] == 0} { lappend registers $cell }
     }
     if {![llength $registers]} { error "$name: no read registers" }
-    with_output_to_variable text { report_checks -from $macro -to $registers -path_delay max -format full_clock_expanded -digits 4 }
+    report_checks -through [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] -to $registers -path_delay max \
+        -format full_clock_expanded -digits 4 > $table_file.path
+    set text [read [open $table_file.path]]
     set launch ""
     set capture ""
     set crpr ""
@@ -62,3 +64,4 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     puts $table [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f" $name [get_property $macro ref_name] $launch $capture $crpr [expr {$capture + $crpr - $launch}] $slack]
 }
 close $table
+file delete $table_file.path

@@ -1,4 +1,4 @@
-include = ["signoff/capon143.limits.toml", "signoff/capon_common.toml"]
+include = ["signoff/capon143.limits.toml", "signoff/capon_common.toml", "signoff/feed_edges.toml"]
 design = "design143.json"
 name = "capon143"
 patience = 4
@@ -9,7 +9,7 @@ sdc = ["constraints/capon143_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/capon_shift.sdc"]
+sdc = ["constraints/capon143_shift.sdc"]
 
 [files]
 synth = "build/flow143/synth.v"

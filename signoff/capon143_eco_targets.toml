@@ -24,4 +24,4 @@ sdc = ["constraints/capon143_func.sdc", "eco/capon_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/capon_shift.sdc", "eco/capon_eco.sdc"]
+sdc = ["constraints/capon143_shift.sdc", "eco/capon_eco.sdc"]
