@@ -32,6 +32,8 @@ RTL_FILES := $(call design_files,$(DESIGN))
 RTL_DEFINES := $(call design_defines,$(DESIGN))
 # --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
+# the grade's sign-off runs, which may record while the 130 MHz grade's compare
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LAST_STAGE ?= route
 
 include tools/flow.mk
@@ -273,8 +275,8 @@ grade-signoff:
 	  $(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || checks=1; \
 	  $(MAKE) -k eco-frozen eco-equiv eco-targets grade-rtl-equiv || checks=1; \
 	  exit $$checks ) > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
-	signoff run $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
+	signoff run $(GRADE_SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
+	signoff run $(GRADE_SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/own_checks.log; \
 	exit $$status

@@ -56,8 +56,25 @@ foreach inst [$block getInsts] {
 puts "eco: $frozen_nets clock nets, $frozen_cells clock drivers and $macro_outputs SRAM outputs held"
 
 # repair on extracted wires
+# where the settings ask, the clock drivers are also locked in place around the repair, whose
+# detailed placement otherwise may shift one by a site
+set locked {}
+if {[info exists eco_lock_clock_tree] && $eco_lock_clock_tree} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    puts "eco: [llength $locked] clock drivers locked"
+}
 remove_fillers
 repair_on_routes_frozen $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction $eco_report/drc.rpt
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 filler_placement $fill_masters
 global_connect

@@ -48,7 +48,14 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set slice [lrange $core_flops $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
     set order [serpentine $slice $scan_bin_width]
-    if {$k == $scan_chains - 1} { set order [concat [serpentine $fabric_flops $scan_bin_width] $order] }
+    if {$k == $scan_chains - 1} {
+        # nor may the lockup latch follow a synchronizer's first stage
+        set fabric_order [serpentine $fabric_flops $scan_bin_width]
+        if {[string match {*.meta$*} [lindex $fabric_order end]]} {
+            set fabric_order [lreplace $fabric_order end-1 end [lindex $fabric_order end] [lindex $fabric_order end-1]]
+        }
+        set order [concat $fabric_order $order]
+    }
     if {[string match {*.meta$*} [lindex $order end]]} {
         set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }

@@ -13,9 +13,9 @@ set pin_record build/flow/final.def
 
 # clock tree
 # each covariance memory's own gate is moved up the tree until the memory leads its own read
-# registers by this much on estimated wires, which extraction shortens by about a sixth; the read
-# needs 0.55 ns derated at 7.0 ns
-set sram_read_lead 1.0
+# registers by this much on estimated wires; the read needs 0.55 ns derated at 7.0 ns, and the
+# steering lands up to 0.3 ns short where the tree offers no trunk in between
+set sram_read_lead 1.1
 # the gate's clock input may join a trunk up to this far from its driver, as long as no load of that
 # trunk gets an edge slower than sram_gate_slew on estimated wires, which extraction confirmed within
 # a tenth; the covariance lanes' leaf buffers have their parents up to 2 mm away
@@ -24,5 +24,9 @@ set sram_gate_slew 0.55
 
 # timing repair
 # at 7.0 ns the routed repair stopped 0.1 ns short of its margin to save area, with a third of the
-# core's cell area still free
-set area_per_period 10
+# core's cell area still free, and the sign-off command reads setup about 0.13 ns below the flow
+set area_per_period 30
+
+# ECO
+# the repair's detailed placement moved one clock buffer of the grade's base by a site
+set eco_lock_clock_tree 1

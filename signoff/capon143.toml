@@ -11,10 +11,14 @@ sdc = ["constraints/capon143_func.sdc"]
 name = "shift"
 sdc = ["constraints/capon143_shift.sdc"]
 
+# -D grade=FOLDER judges a copy of the grade's build
+[vars]
+grade = "build/flow143"
+
 [files]
-synth = "build/flow143/synth.v"
-def = "build/flow143/final.def"
-gds = "build/flow143/final.gds"
+synth = "$grade/synth.v"
+def = "$grade/final.def"
+gds = "$grade/final.gds"
 
 # the drop-in: the SoC takes the grade into the floorplan of the 130 MHz grade
 [frozen]

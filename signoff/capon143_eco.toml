@@ -4,16 +4,18 @@ name = "capon143-eco"
 patience = 4
 
 # -D layout=final judges the grade's base layout against the ECO targets, for the figures before the ECO
+# -D grade=FOLDER judges a copy of the grade's build
 [vars]
 layout = "eco"
+grade = "build/flow143"
 
 [files]
-synth = "build/flow143/synth.v"
-def = "build/flow143/$layout.def"
-gds = "build/flow143/$layout.gds"
+synth = "$grade/synth.v"
+def = "$grade/$layout.def"
+gds = "$grade/$layout.gds"
 
 [frozen]
-start = "build/flow143/final.def"
+start = "$grade/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO repairs transition and hold on the grade's routed base layout with its clock tree, SRAM places, pins and scan order frozen; the base layout holds the drop-in"
 
