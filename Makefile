@@ -42,7 +42,7 @@ include tools/flow.mk
 include mk/change.mk
 include mk/feed.mk
 
-.PHONY: grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
+.PHONY: signoff-130 signoff-143 grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -168,7 +168,7 @@ $(HANDOFF)/%/capon.gds: $(DELIVERED_base).gds $(DELIVERED_eco).gds
 
 handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 
-picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png runs/capon_change.png
+picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png runs/capon_change.png runs/capon143_routed.png
 
 # drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
@@ -178,6 +178,11 @@ runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
 runs/capon_routed.png: $(BUILD)/final.def scripts/picture.tcl
 	DEF=$< PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	magick $(BUILD)/routed.png -resize 1200x -colors 32 $@
+
+# the 143 MHz grade's base layout
+runs/capon143_routed.png: build/flow143/final.def scripts/picture.tcl
+	DEF=$< PNG=build/flow143/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/flow143/logs/picture_routed.log 2>&1
+	magick build/flow143/routed.png -resize 1200x -colors 32 $@
 
 # spare clusters over the SRAMs, from the base layout
 runs/capon_spares.png: $(BUILD)/final.def scripts/spare_map.py
@@ -232,13 +237,19 @@ ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
 # 1 signs off the layouts of record again even where they are byte for byte those signed off
 RECORD_SIGNOFF ?= 0
 
-# the layouts of record (unless their checksums show them signed off already), then both changed
-# revisions, each by the sign-off command and the project's own checks, then the ECO's frozen,
-# equivalence and target checks and the change's comparison, equivalence and target checks; the own
-# checks come from mk/checks.mk, and without that file the target own-checks is missing and this
-# target fails
+# the two grades are judged side by side under make -j2, the 143 MHz grade once its layouts exist
+signoff: signoff-130 signoff-143
+
+signoff-143: grade-layouts
+	$(MAKE) GRADE=143 grade-signoff
+
+# the layouts of record and the changed revisions, each signed off again only where its checksums
+# differ from those signed off: by the sign-off command and the project's own checks, then the ECO's
+# frozen, equivalence and target checks and the change's comparison, equivalence and target checks;
+# the own checks come from mk/checks.mk, and without that file the target own-checks is missing and
+# this target fails
 # the changed revisions' configurations name the changed RTL's own synthesis as their synthesized netlist
-signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v grade-layouts
+signoff-130: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
 	status=0; \
 	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(RECORD_SUMS); then \
 		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again"; \
@@ -259,7 +270,6 @@ signoff: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_
 		$(MAKE) -k change-check change-equiv || status=1; \
 		$(MAKE) eco-targets ECO_CONFIG=$(ECO_CHANGE_SIGNOFF) ECO_DEF=$(CHANGE)/eco.def || status=1; \
 	fi; \
-	$(MAKE) GRADE=143 grade-signoff || status=1; \
 	exit $$status
 
 # the 143 MHz grade: both revisions, each by the sign-off command and the project's own checks, then the
