@@ -56,3 +56,31 @@ capon-eco-change,setup_slack_ns,0.374388
 capon-eco-change,synth_cells,172169
 capon-eco-change,timed_endpoints,86259
 capon-eco-change,wire_length_um,9.37292e+06
+capon143,bench_gate_cycles,5848
+capon143,cell_area_um2,3.13036e+06
+capon143,core_area_um2,6.43604e+06
+capon143,die_area_um2,6.48561e+06
+capon143,excepted_endpoints,3792
+capon143,exceptions,18
+capon143,hold_slack_ns,0.103792
+capon143,max_delays_ns,7
+capon143,period_ns,7
+capon143,power_mw,127.304
+capon143,setup_slack_ns,0.027139
+capon143,synth_cells,173261
+capon143,timed_endpoints,86297
+capon143,wire_length_um,9.59903e+06
+capon143-eco,bench_gate_cycles,5848
+capon143-eco,cell_area_um2,3.13137e+06
+capon143-eco,core_area_um2,6.43604e+06
+capon143-eco,die_area_um2,6.48561e+06
+capon143-eco,excepted_endpoints,3792
+capon143-eco,exceptions,18
+capon143-eco,hold_slack_ns,0.08377
+capon143-eco,max_delays_ns,7
+capon143-eco,period_ns,7
+capon143-eco,power_mw,127.31
+capon143-eco,setup_slack_ns,0.027163
+capon143-eco,synth_cells,173261
+capon143-eco,timed_endpoints,86297
+capon143-eco,wire_length_um,9.60036e+06
