@@ -283,6 +283,63 @@ hclk edges after reset (runs/change_equiv_fault.rst). A read-back fault of the
 same change (spare_113_nand_1 made an AND2) gave no answer within the 900 s
 budget, and the target failed on it as it must.
 
+143 MHz grade
+-------------
+
+``make GRADE=143 own-checks`` runs every check above on the grade's layout
+(results in ``build/checks/flow143_final``) with the grade's constraints, and
+one more. The utilization check holds the grade to the outline of record
+instead of the 56% target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - script
+   * - ``sram-leads``
+     - each SRAM's lead over its own read registers at the slow corner on
+       extracted clocks: the capture clock's arrival at the read register less
+       the SRAM clock's, both derated, with the common path's pessimism given
+       back, from the worst read path, and that path's slack
+     - 0.55 ns for the covariance SRAMs, 0.35 ns for the steering SRAMs, and
+       no negative read slack
+     - sram_leads.tcl, check_sram_leads.py
+   * - ``utilization``
+     - die and free core against the 130 MHz base layout of record; the
+       synthesized and placed utilization are reported
+     - the same die and free core
+     - check_area.py ``--outline-of``
+   * - ``grade-rtl-equiv``
+     - the grade's RTL without its late core-alive flag (CAPON_ERR_IRQ and
+       CAPON_GRADE_143) against design.json's, in three proofs that chain:
+       each revision's synthesis against its RTL, then the two netlists
+       register by register, where a copy of a clock gate stands for the gate
+       that it copies
+     - equivalent
+     - the equivalence tool
+
+Each was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - sram-leads
+     - the 130 MHz changed base layout timed with the grade's constraints
+     - 8 of 14 SRAMs fail, every covariance read short by 0.092 to 0.291 ns
+       with 0.58 to 0.77 ns of lead
+   * - utilization
+     - a record whose die is 72 um wider
+     - the die differs, exit 1
+   * - grade-rtl-equiv
+     - the grade's RTL with the late core-alive flag as the revised side
+     - both RTL proofs pass and the netlist proof gives no answer, since the
+       extra flop has no partner (exit 2), so the target fails
+
 Not covered
 -----------
 

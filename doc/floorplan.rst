@@ -198,6 +198,18 @@ covariance SRAMs, which sit behind their lanes' clock gates, and 0.78 to
 0.94 ns for the factor and steering SRAMs. Hold at the SRAM inputs, whose
 slow-corner hold time is about 1 ns, is mended by hold cells.
 
+In the 143 MHz grade each covariance SRAM has a clock gate of its own as well,
+enabled as its lane's, 142 gates in all. The read at 7.0 ns needs the SRAM to
+lead its own read registers, which sit behind the lane's gate, by at least
+0.55 ns derated. The clock stage therefore moves each of these gates' clock
+input up the tree, past plain buffers, until the SRAM leads its read registers
+by 1.1 ns on placement estimates. A gate may join a trunk up to 2.5 mm from the
+trunk's driver, because the covariance lanes' leaf buffers have their parents
+1.5 to 2 mm away, but only while every load of that trunk keeps an edge of
+0.55 ns or better, which kept the slowest clock edge of the grade at 0.47 ns
+extracted. The leads come out at 0.91 to 1.18 ns derated and extracted
+(runs/speed_grade_trial.rst).
+
 The project's own checks measure the slew at every pin of both trees and the
 skew and insertion delay at every corner on the final layout (doc/checks.rst).
 

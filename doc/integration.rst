@@ -194,3 +194,52 @@ interrupt. The spare flops lie in the scan chains, so the chain lengths are
 2,513 and 2,514 flops.
 
 .. image:: ../runs/capon_spares.png
+
+Release 1.2: the 143 MHz speed grade
+------------------------------------
+
+The 143 MHz grade is the same block with the core clock at 7.0 ns. It has the
+same function, the error interrupt included, the same outline (5328.48 x
+1217.16 um), the same SRAM places and the same pins, each on the layer and at
+the place of release 1.1's base layout, so it drops into the same slot of the
+SoC floorplan and needs no change of the SoC's pin map. The sign-off command
+compares its ports, pins, pin order and outline with release 1.1's base layout
+of record. Both revisions are delivered, the base and the ECO revision, and
+``make GRADE=143 handoff`` writes their views to ``build/handoff143``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 130 MHz
+     - 143 MHz
+   * - clk period
+     - 7.692 ns
+     - 7.0 ns
+   * - imaging time of a gate (5,848 cycles)
+     - 45.0 us
+     - 40.9 us
+   * - port budgets (snapshot, pixel, AHB-Lite)
+     - 3.1, 3.5 and 11 ns
+     - the same
+   * - rst_n to the first OKAY access
+     - ERROR up to 35.38 ns, OKAY from 63.08 ns
+     - ERROR up to 41.0 ns, OKAY from 68.0 ns
+   * - power (workload, typical corner)
+     - 117.0 mW
+     - 127.3 mW
+   * - supply feed
+     - TopMetal2 strap ends, west and east
+     - the same
+
+Every budget of the schedule is in clk cycles, so the imaging rate scales with
+the clock. The one difference in behaviour is the core-alive flag, which the
+grade sets one clk cycle later so that an access less than 35 ns after rst_n
+rises still gets ERROR (doc/interface.rst). Software that waits 80 ns after
+rst_n, as the interface asks, sees no difference.
+
+The grade's SRAMs are clocked earlier than its registers. Each covariance SRAM
+has a clock gate of its own, enabled as its lane's, which the clock stage
+moves up the tree, so the SRAM leads its own read registers by 0.91 to 1.18 ns
+at the slow corner. The block's clock insertion delay, which the timing views
+carry, is that of its registers.

@@ -8,7 +8,9 @@ R = L L^H, and for each pixel solves L y = a for the pixel's steering vector a.
 The brightness of the pixel is 1 / \|y\|^2, which equals 1 / (a^H R^-1 a).
 
 The block is one flat level, ``capon``, in IHP SG13G2. Its core clock runs at
-130 MHz (7.692 ns). The AHB-Lite slave runs on the 50 MHz fabric clock, which is
+130 MHz (7.692 ns), or at 142.9 MHz (7.0 ns) in the 143 MHz speed grade, which
+has the same function, outline, pins and port budgets, and meets every other
+target of this document. The AHB-Lite slave runs on the 50 MHz fabric clock, which is
 asynchronous to the core clock. The parameter ``LANES`` sets the number of
 solver lanes and is 6.
 
@@ -379,7 +381,7 @@ Clocks, resets and modes
      - domain
    * - clk
      - clk
-     - 7.692 ns (130 MHz)
+     - 7.692 ns (130 MHz); 7.0 ns (142.9 MHz) in the 143 MHz grade
      - every unit except ``ahb_bridge``
    * - hclk
      - hclk

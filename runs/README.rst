@@ -263,6 +263,87 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.10
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 1
+     - 174,051 at synthesis
+     - detailed route
+     - +0.043
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 3.13
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 2
+     - 174,051 at synthesis
+     - detailed route
+     - -0.220
+     - -18.5
+     - +0.140
+     - 0
+     - 0
+     - not kept
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 3
+     - 174,051 at synthesis
+     - detailed route
+     - -0.081
+     - -4.0
+     - +0.141
+     - 0
+     - 0
+     - not kept
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 4
+     - 174,051 at synthesis
+     - detailed route
+     - +0.044
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 3.11
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 5
+     - 174,051 at synthesis
+     - detailed route
+     - +0.088
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - not kept
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 6
+     - 174,051 at synthesis
+     - detailed route
+     - +0.140
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 3.12
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 7
+     - 174,051 at synthesis
+     - detailed route
+     - +0.197
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 3.11
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 8
+     - 174,051 at synthesis
+     - detailed route
+     - +0.036
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 3.11
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 9
+     - 174,051 at synthesis
+     - detailed route
+     - +0.121
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 3.13
 
 The routed base layout of record of release 1.1, drawn in the release build
 (the changed base revision differs from it only in the window of
