@@ -17,6 +17,19 @@ global_route -congestion_report_file $build/reports/grt/congestion.rpt -allow_co
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+# scan_en is held by case analysis in both modes, which hides its slew from repair, so where the
+# settings ask its nets are repaired once more with it free
+if {[info exists repair_scan_enable] && $repair_scan_enable} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    estimate_parasitics -global_routing
+    repair_design
+    read_constraints
+    estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -23,6 +23,9 @@ set sram_gate_reach 2500.0
 set sram_gate_slew 0.55
 
 # timing repair
+# a branch of scan_en 1.3 mm long reached 2.0 ns at sign-off, which repair under case analysis
+# cannot see
+set repair_scan_enable 1
 # at 7.0 ns the routed repair stopped 0.1 ns short of its margin to save area, with a third of the
 # core's cell area still free, and the sign-off command reads setup about 0.13 ns below the flow
 set area_per_period 30
