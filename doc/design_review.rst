@@ -274,3 +274,96 @@ it was built. Each fix went in ahead of the layouts of record.
      - the frozen comparison of both changed revisions with their layouts of
        record, Via4 and above included, and the project's layout comparison
        (runs/metal_change.rst)
+
+Review of the release 1.2 plan
+------------------------------
+
+One reading of the plan for a 143 MHz speed grade, against the requirements,
+the release 1.1 layouts' records and the kit's Liberty, found four faults
+before the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - 14: The covariance read fails setup at the planned lead. The clock
+       stage steered the lead over the registers' mean on estimated wires,
+       while the read registers sit behind the lane's gate with 0.15 ns
+       less lead, and the read needs 0.49 ns at 7.0 ns.
+     - high
+     - Under CAPON_GRADE_143 each covariance SRAM is clocked from a gate of
+       its own, enabled as its lane's, and the clock stage moves that gate up
+       the tree until the SRAM leads its own read registers by 1.0 ns on
+       estimated wires. A gate joins a trunk only while every load of the
+       trunk keeps a 0.55 ns edge.
+     - ``make GRADE=143 sram-leads`` (0.83 to 1.04 ns, derated, extracted)
+       and the slack check of capon143 (runs/speed_grade_trial.rst,
+       runs/speed_grade.rst)
+   * - 15: The interface's 35 ns ERROR bound after a core reset rests on
+       2 x 7.692 ns and one hclk cycle, and is 34 ns at 7.0 ns.
+     - high
+     - Under CAPON_ALIVE_LATE the core-alive flag is set one core cycle later
+       (ERROR up to 41.0 ns, OKAY from 68.0 ns). The flop lies outside the
+       proof against design.json's RTL. The interface gives both grades'
+       derivations.
+     - The locked reset sweep passes at 7.0 ns with and without the stage,
+       since its reads cannot reach the failing clock phase. A probe read of
+       REG_ID from 30 to 85 ns after rst_n, in a copy of the testbench that
+       is not committed, got OKAY at 34.52 ns without the stage and at
+       41.52 ns with it (runs/reset_bound.rst). No committed test fails
+       without the stage.
+   * - 16: The IR estimate was half the real drop with the supply at the
+       TopMetal2 straps' ends alone.
+     - high
+     - Both grade configurations feed each rail at the block's edges
+       (signoff/feed_edges.toml, written by scripts/feed_points.py). The
+       TopMetal2-only feed ran as an analysis, and the integration notes
+       state the feed that the block needs.
+     - the IR check of capon143 and capon143-eco, and the analyses
+       capon143-feed-tm2 (1.82%) and capon-change-feed-tm2 (1.64%)
+       (runs/supply_feed.rst)
+   * - 17: One frozen table cannot serve the drop-in and the ECO, since the
+       ECO's 3% goal counts changes from its start.
+     - high
+     - capon143 is frozen against the 130 MHz base layout of record (ports,
+       pins, pin order, outline), and capon143-eco against the grade's own
+       routed base (ports, logic, clock tree, pins, pin order, outline).
+     - the frozen check of both configurations
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - The metal change's own equivalence proof had not been seen to fail.
+       Its bad-input run ended with no answer after 761 s.
+     - medium
+     - ``make change-equiv-fault`` gives the layout proof a copy of the
+       changed base netlist with the inverter before the interrupt-source
+       register made a buffer, and fails unless the proof finds a
+       difference.
+     - the target's run: not equivalent in 4.1 s, at irq
+       (runs/change_equiv_fault.rst)
+   * - The kit's extra-rule DRC table has not ended on any release 1.1 GDS.
+     - medium
+     - It is to run alone on the machine, since it takes over 3 h and 8.5 GB
+       and the kernel stopped a sign-off run beside it in release 1.1.
+     - open: not run in this release (runs/release_1_2.rst)
+   * - The changed ECO revision keeps 7 ps of transition margin at
+       spare_113_nand_0/A, the CTRL read select that the change taps,
+       driven by a buf_1.
+     - low
+     - A metal-only change can neither resize nor buffer that driver. The
+       grade's ECO revision lists every net within 5% of its transition
+       limit (runs/speed_grade.rst).
+     - the electrical check of capon-eco-change and capon143-eco

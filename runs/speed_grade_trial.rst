@@ -127,7 +127,17 @@ Runs
      - +0.122
      - 42,491 um2
 
-Run 9 is the grade's base layout, and the release run builds it again.
+   * - 10
+     - scan_en's nets repaired at global route with its case analysis lifted
+     - +0.044
+     - +0.003
+     - +0.145
+     - +0.125 / 0
+     - +0.116
+     - 43,063 um2
+
+Run 10 is the grade's base layout, and the release run builds it again. It differs from run 9
+only from global route on.
 
 Causes and fixes
 ----------------
@@ -164,6 +174,14 @@ routed at only +0.036 ns, on a lane 0 covariance read whose gate the steering ha
 0.73 ns, and the router's repair again stopped for area. Run 9 steers to 1.1 ns and prices
 area at 30, and routes at +0.121 ns on a steering read, with every covariance read at +0.212 ns
 or more. The lead costs hold cells at the SRAM inputs, 42,491 um2 against 26,724 um2 in run 8.
+
+Run 9's base revision then failed the sign-off command's electrical check in a release run:
+one branch of scan_en, a buf_1 (rebuffer36959) driving nine scan-enable pins over 1.3 mm in
+covariance lane 2, reached 2.025 ns against 1.2 ns. scan_en is held by case analysis in both
+modes, so the flow's repair never sees its slew. Lifted in a session on run 9's global-route
+database, the case analysis showed the branch at 1.82 ns, and one repair_design cleared every
+slew violation. Run 10 does that in the global-route stage and reads the constraints again
+afterwards; it added 611 buffers in 604 nets.
 
 Worst paths by cause
 --------------------

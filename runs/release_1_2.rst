@@ -1,0 +1,56 @@
+Release 1.2
+===========
+
+Release 1.2 adds the 143 MHz speed grade. Its release run is ``make -k -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder and a read-only copy of
+the locked limits beside it. The run builds release 1.1's layouts of record and both of its
+changed revisions and signs them off again only where they differ from
+runs/layouts_of_record.sha256 and runs/changed_revisions.sha256. Beside that, it builds the
+143 MHz grade from design143.json to both revisions' GDS and runs the sign-off command with the
+release bars on capon143 and capon143-eco. The project's own checks on both, the ECO's frozen,
+equivalence and target checks and the grade's RTL proof against design.json run alongside.
+The record check compares both grade runs with runs/signoff.csv.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+   * - ``09bd050``
+     - Release 1.1's eight files byte for byte equal to their checksums. The grade built,
+       byte for byte trial run 9, and passed every own check and proof. Both grade sign-off
+       runs stopped at once with "CI and releases compare figures with the record; write it in
+       a run of your own", because the run asked them to record. The grade's rows were then
+       written by the figure checks in a run of their own (commit ``bee7c9d``).
+   * - ``bee7c9d``
+     - Release 1.1's files byte for byte again, and the grade byte for byte run 9. The base
+       revision's sign-off failed the electrical check on 318 scan-enable pins, worst
+       2.025 ns against 1.2 ns at g_acc[2].u_acc_lane.u_im_mem.rd_data[13]/SCE, on one branch
+       of scan_en driven by a buf_1 (rebuffer36959) over 1.3 mm. Every check before it
+       passed, slack and frozen after it. The run was stopped, and the ECO revision was not
+       signed off.
+   * - ``5f0c3e3``
+     - running: the grade's global-route stage repairs scan_en's nets with the case analysis
+       lifted (611 buffers in run 10 of the trial)
+
+A third run had started on ``5f0c3e3`` and stopped in synthesis, when the machine's disk
+filled with earlier builds. They were deleted and the run started again.
+
+What stays open
+---------------
+
+* Release 1.2 is not signed off until the running release run ends with SIGNOFF PASS for
+  capon143 and capon143-eco.
+* The kit's extra-rule DRC table has not been run on any GDS of the grade, nor to the end on
+  any GDS of release 1.1. It takes over 3 h and 8.5 GB alone on the machine, and no such slot
+  was left in this release.
+* The grade's setup margin at sign-off is 27 ps (run 9), on a solver lane's path from its
+  slot register to a1_sum.
+* The locked reset sweep does not fail at 7.0 ns without the grade's later core-alive flag,
+  since its reads cannot reach the failing clock phase, and no committed test fails without
+  it (runs/reset_bound.rst).
+* Nine mutant survivors of release 1.0 still have no killing test.
+* CI was not run on the release 1.2 commits.
