@@ -26,7 +26,7 @@ if {[info exists repair_scan_enable] && $repair_scan_enable} {
     }
     set_mode func
     estimate_parasitics -global_routing
-    repair_design
+    repair_design -slew_margin $scan_enable_slew_margin
     read_constraints
     estimate_parasitics -global_routing
 }

@@ -26,6 +26,9 @@ set sram_gate_slew 0.55
 # a branch of scan_en 1.3 mm long reached 2.0 ns at sign-off, which repair under case analysis
 # cannot see
 set repair_scan_enable 1
+# extraction read such a branch 0.15 ns slower than the global-route estimate, and the ECO revision
+# holds every net to 0.75 ns, so scan_en is repaired to half the 1.2 ns limit
+set scan_enable_slew_margin 50
 # at 7.0 ns the routed repair stopped 0.1 ns short of its margin to save area, with a third of the
 # core's cell area still free, and the sign-off command reads setup about 0.13 ns below the flow
 set area_per_period 30

@@ -33,8 +33,14 @@ Runs
        passed, slack and frozen after it. The run was stopped, and the ECO revision was not
        signed off.
    * - ``5f0c3e3``
-     - running: the grade's global-route stage repairs scan_en's nets with the case analysis
-       lifted (611 buffers in run 10 of the trial)
+     - The grade's global-route stage repairs scan_en's nets with the case analysis lifted.
+       Release 1.1's eight files byte for byte again, and the grade byte for byte run 10 of the
+       trial (routed WNS +0.125 ns, hold +0.116 ns). The base revision's sign-off passed every
+       check up to slack (42 of 42) and corners, but the electrical check still failed on 25
+       scan-enable pins in covariance lane 3, worst 1.361 ns against 1.2 ns
+       (g_acc[3].u_acc_lane.u_re_mem.rd_data[3]/SCE): the repair had met 1.2 ns on
+       global-route estimates, which extraction exceeds. The run continues to the decks and
+       the ECO revision for their results.
 
 A third run had started on ``5f0c3e3`` and stopped in synthesis, when the machine's disk
 filled with earlier builds. They were deleted and the run started again.
@@ -42,8 +48,10 @@ filled with earlier builds. They were deleted and the run started again.
 What stays open
 ---------------
 
-* Release 1.2 is not signed off until the running release run ends with SIGNOFF PASS for
-  capon143 and capon143-eco.
+* Release 1.2 is not signed off. The grade fails the electrical check on scan_en's nets,
+  which its repair at global route met on estimates only. Trial run 11 repairs them to half
+  the limit (``scan_enable_slew_margin``), which also serves the ECO revision's 0.75 ns; it
+  has not been through a release run.
 * The kit's extra-rule DRC table has not been run on any GDS of the grade, nor to the end on
   any GDS of release 1.1. It takes over 3 h and 8.5 GB alone on the machine, and no such slot
   was left in this release.
