@@ -237,7 +237,8 @@ ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
 # 1 signs off the layouts of record again even where they are byte for byte those signed off
 RECORD_SIGNOFF ?= 0
 
-# the two grades are judged side by side under make -j2, the 143 MHz grade once its layouts exist
+# release 1.1's revisions, then the 143 MHz grade; run without -j, since a sign-off run beside the
+# metal-only change stage or another sign-off run can exhaust the machine's memory
 signoff: signoff-130 signoff-143
 
 signoff-143: grade-layouts
@@ -277,18 +278,15 @@ signoff-130: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/fi
 grade-layouts: $(BUILD)/final.def
 	$(MAKE) GRADE=143 $(GRADE_LAYOUTS)
 
-# the own checks and proofs run beside the two sign-off runs, and their log follows at the end
+# one after another, since a sign-off run takes up to 17 GB and the kernel stopped one that shared
+# the machine with other runs
 grade-signoff:
 	status=0; \
-	( checks=0; \
-	  $(MAKE) own-checks || checks=1; \
-	  $(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || checks=1; \
-	  $(MAKE) -k eco-frozen eco-equiv eco-targets grade-rtl-equiv || checks=1; \
-	  exit $$checks ) > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(GRADE_SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	signoff run $(GRADE_SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/own_checks.log; \
+	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
+	$(MAKE) -k eco-frozen eco-equiv eco-targets grade-rtl-equiv || status=1; \
 	exit $$status
 
 # after the changed revisions are signed off

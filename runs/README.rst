@@ -353,6 +353,15 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.14
+   * - `143 MHz trial <speed_grade_trial.rst>`_, run 11
+     - 174,051 at synthesis
+     - detailed route
+     - +0.117
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 3.14
 
 The routed base layout of record of release 1.1, drawn in the release build
 (the changed base revision differs from it only in the window of

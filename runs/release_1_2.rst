@@ -39,19 +39,29 @@ Runs
        check up to slack (42 of 42) and corners, but the electrical check still failed on 25
        scan-enable pins in covariance lane 3, worst 1.361 ns against 1.2 ns
        (g_acc[3].u_acc_lane.u_re_mem.rd_data[3]/SCE): the repair had met 1.2 ns on
-       global-route estimates, which extraction exceeds. The run continues to the decks and
-       the ECO revision for their results.
+       global-route estimates, which extraction exceeds. Power and gate simulation passed
+       after it. The kernel then stopped the sign-off process for lack of memory (16.9 GB),
+       while a check of trial run 11 ran beside it, so the decks, IR, RTL and record checks
+       gave no result, and the run was stopped before the ECO revision's sign-off ended.
 
 A third run had started on ``5f0c3e3`` and stopped in synthesis, when the machine's disk
-filled with earlier builds. They were deleted and the run started again.
+filled with earlier builds. They were deleted and the run started again. The kernel also
+stopped two sign-off processes of the working build for lack of memory, each beside another
+sign-off or flow run. ``make signoff`` therefore runs every stage one after another again,
+with no ``-j``.
 
 What stays open
 ---------------
 
-* Release 1.2 is not signed off. The grade fails the electrical check on scan_en's nets,
-  which its repair at global route met on estimates only. Trial run 11 repairs them to half
-  the limit (``scan_enable_slew_margin``), which also serves the ECO revision's 0.75 ns; it
-  has not been through a release run.
+* Release 1.2 is not signed off. The grade failed the electrical check on scan_en's nets,
+  which its repair at global route met on estimates only. Trial run 11 (commit ``81d7016``
+  and later) repairs them to half the limit. On run 11 the sign-off command's electrical and
+  slack checks pass on the base revision (setup +0.088 ns, hold +0.102 ns), and its frozen and
+  slack checks pass on the ECO revision (setup +0.093 ns, hold +0.082 ns at 60 ps). The ECO
+  revision's electrical check fails at 0.75 ns on 93 pins of the scan_en tree, worst
+  1.089 ns at rebuffer36705/A (net62294, driven by rebuffer62302), because the ECO's repair
+  also runs under scan_en's case analysis. The next step is to lift it there too, as at global
+  route, and then a release run without ``-j``.
 * The kit's extra-rule DRC table has not been run on any GDS of the grade, nor to the end on
   any GDS of release 1.1. It takes over 3 h and 8.5 GB alone on the machine, and no such slot
   was left in this release.

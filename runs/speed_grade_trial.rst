@@ -136,8 +136,17 @@ Runs
      - +0.116
      - 43,063 um2
 
-Run 10 is the grade's base layout, and the release run builds it again. It differs from run 9
-only from global route on.
+   * - 11
+     - scan_en repaired to half its limit
+     - +0.044
+     - +0.003
+     - +0.144
+     - +0.117 / 0
+     - +0.111
+     - 42,352 um2
+
+Runs 10 and 11 differ from run 9 only from global route on. Run 11 is the grade's base layout
+for the next release run.
 
 Causes and fixes
 ----------------
@@ -181,7 +190,10 @@ covariance lane 2, reached 2.025 ns against 1.2 ns. scan_en is held by case anal
 modes, so the flow's repair never sees its slew. Lifted in a session on run 9's global-route
 database, the case analysis showed the branch at 1.82 ns, and one repair_design cleared every
 slew violation. Run 10 does that in the global-route stage and reads the constraints again
-afterwards; it added 611 buffers in 604 nets.
+afterwards; it added 611 buffers in 604 nets. The release run of run 10 still found 25
+scan-enable pins in covariance lane 3 at up to 1.361 ns once extracted, since the repair had
+met 1.2 ns on global-route estimates. Run 11 repairs scan_en to half the limit, which also
+leaves room for the ECO revision's 0.75 ns.
 
 Worst paths by cause
 --------------------
