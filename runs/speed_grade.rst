@@ -139,6 +139,11 @@ run 10's ECO revisions are judged in the release run.
 What failed or went unchecked
 -----------------------------
 
+* Trial run 11, the layout for the next release run, passes the sign-off command's electrical
+  and slack checks on its base revision (setup +0.088 ns, hold +0.102 ns) and frozen and slack
+  on its ECO revision (+0.093 ns, +0.082 ns at 60 ps), but the ECO revision fails 0.75 ns on 93
+  pins of the scan_en tree (worst 1.089 ns), which the ECO's repair does not see under case
+  analysis.
 * The grade's setup margin at sign-off is 27 ps, on a solver lane's path from its slot
   register to a1_sum, and the steering read of SRAM 0 is the worst SRAM read at +0.099 ns on the
   own extraction. A later change to the solver lanes has little room at 7.0 ns.
