@@ -21,6 +21,16 @@ proc repair_on_routes_frozen {setup_margin hold_margin slew_margin extraction dr
         -route_args [list -output_drc $drc_report]
 }
 
+# one routed round for transition and capacitance alone: no setup repair (its margin lies far
+# below any slack), no hold repair, no net moved to another layer
+proc repair_on_routes_limits {slew_margin extraction drc_report} {
+    repair_routed_timing -rounds 1 -setup_margin -1000 -skip_hold -skip_layers \
+        -extract_args $extraction \
+        -design_args [list -slew_margin $slew_margin] \
+        -repair_args {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp} \
+        -route_args [list -output_drc $drc_report]
+}
+
 # open and faulty routed nets
 proc wiring_faults {} {
     check_wiring
