@@ -73,6 +73,23 @@ if {[info exists eco_lock_clock_tree] && $eco_lock_clock_tree} {
     puts "eco: [llength $locked] clock drivers locked"
 }
 remove_fillers
+# scan_en is held by case analysis in both modes, which hides its slew from repair, so where the
+# settings ask its nets get one routed round of their own with it free, ahead of the repair
+if {[info exists eco_repair_scan_enable] && $eco_repair_scan_enable} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_on_routes_limits $eco_slew_margin $extraction $eco_report/drc_scan_enable.rpt
+    read_constraints
+    foreach mode {func shift} {
+        set_mode $mode
+        read_sdc -mode $mode eco/capon_eco.sdc
+    }
+    set_mode func
+    extract_for_timing {*}$extraction
+}
 repair_on_routes_frozen $eco_setup_margin $eco_hold_margin $eco_slew_margin $extraction $eco_report/drc.rpt
 foreach inst $locked { $inst setPlacementStatus PLACED }
 

@@ -36,3 +36,7 @@ set area_per_period 30
 # ECO
 # the repair's detailed placement moved one clock buffer of the grade's base by a site
 set eco_lock_clock_tree 1
+# the ECO's repair also runs under scan_en's case analysis, and the first ECO revision of the grade
+# left 93 pins of the scan_en tree at up to 1.089 ns against the ECO's 0.75 ns, so its nets get a
+# round of their own with scan_en free
+set eco_repair_scan_enable 1
