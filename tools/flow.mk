@@ -72,6 +72,11 @@ eco_layout = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(1) FLOW_HOOKS=tools/hooks \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/eco.log eco/eco.tcl > /dev/null 2>&1 \
 	|| { grep -E 'ERROR|Error' $(BUILD)/logs/eco.log | tail -20; exit 1; }
 
+# closure figures of one stage's database
+stage_figures = FLOW_BUILD=$(BUILD) FLOW_INPUT=$(1) FIGURE_STAGE=$(2) FIGURE_OUT=$(3) FLOW_HOOKS=tools/hooks \
+	laypnr -exit -no_splash -threads $(THREADS) -log $(3).log scripts/stage_figures.tcl > /dev/null 2>&1 \
+	|| { grep -E 'ERROR|Error' $(3).log | tail -20; exit 1; }
+
 # ECO equivalence: the ECO layout's netlist against the base layout's, register by register, with
 # scan_en held low and the scan outputs taken off both
 eco_equivalence = rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/in && \
