@@ -106,3 +106,18 @@ $(CHECK_DIR)/path_causes.tsv: $(CHECK_DEF) scripts/path_causes.tcl $(CLOCK_SDC_f
 .PHONY: path-causes
 path-causes: $(CHECK_DIR)/path_causes.tsv
 	cat $<
+
+# closure figures of each stage's database in the build, one row each, for the closure table of the
+# grade's record (scripts/stage_figures.tcl); the databases are read as they stand and never rebuilt
+# here, and a missing one fails
+FIGURE_STAGES := place cts grt route eco
+$(BUILD)/reports/stage_figures/%.tsv: scripts/stage_figures.tcl
+	@test -f $(BUILD)/$*.odb || { echo "stage-figures: $(BUILD)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(@D)
+	$(call stage_figures,$(BUILD)/$*.odb,$*,$@)
+
+stage-figures: $(foreach stage,$(FIGURE_STAGES),$(BUILD)/reports/stage_figures/$(stage).tsv)
+	@head -1 $< > $(BUILD)/reports/stage_figures.tsv
+	@for stage in $(FIGURE_STAGES); do tail -n +2 $(BUILD)/reports/stage_figures/$$stage.tsv; done >> $(BUILD)/reports/stage_figures.tsv
+	@column -t -s "$$(printf '\t')" $(BUILD)/reports/stage_figures.tsv
+.PHONY: stage-figures
