@@ -71,9 +71,10 @@ capon143,synth_cells,173261
 capon143,timed_endpoints,86297
 capon143,wire_length_um,9.59903e+06
 capon143-eco,bench_gate_cycles,5848
-capon143-eco,cell_area_um2,3.13137e+06
+capon143-eco,cell_area_um2,3.14041e+06
 capon143-eco,core_area_um2,6.43604e+06
 capon143-eco,die_area_um2,6.48561e+06
+capon143-eco,eco_changed_pct,0.114288
 capon143-eco,excepted_endpoints,3792
 capon143-eco,exceptions,18
 capon143-eco,hold_slack_ns,0.08377
