@@ -27,7 +27,9 @@ SIM_RTL = $(call design_list,d['files'])
 SIM_BENCH = $(call design_list,d['bench']['files'])
 SIM_TOP = $(call design_list,[d['bench']['top']])
 SIM_PERIOD = $(call design_list,[str(d['clocks'][0]['period_ns'])])
-SIM_DEFINES = $(addprefix -D,$(call design_list,d.get('defines') or []))
+# SIM_DROP_DEFINES leaves defines of the description out, for a check's bad input
+SIM_DROP_DEFINES ?=
+SIM_DEFINES = $(addprefix -D,$(filter-out $(SIM_DROP_DEFINES),$(call design_list,d.get('defines') or [])))
 
 # same switches as the sign-off build, so run times compare
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -35,7 +37,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 	--x-initial unique --x-assign unique -j $(SIM_JOBS) \
 	--MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-build bench-run xstate
+.PHONY: bench bench-build bench-run xstate reset-bound-run
 
 bench-build: $(SIM_OUT)/obj/$(SIM_TOP)
 
@@ -71,3 +73,15 @@ xstate:
 	mkdir -p $(SIM_OUT)
 	poppy sim $(XSTATE_FLAGS) $(SIM_DEFINES) $(SIM_RTL) $(SIM_MODELS) tb/xstate_tb.sv $(XSTATE_ARGS) > $(SIM_OUT)/xstate.log 2>&1; \
 		status=$$?; tail -5 $(SIM_OUT)/xstate.log; exit $$status
+
+# reset bound: reads of REG_ID at leads of 30 to 85 ns after rst_n rises, at 70 positions of the
+# core clock, judged against the interface's 35 ns and 80 ns (tests/reset_bound/reset_bound_tb.sv)
+RESET_BOUND_OUT ?= $(SIM_OUT)/reset_bound
+reset-bound-run:
+	rm -rf $(RESET_BOUND_OUT) && mkdir -p $(RESET_BOUND_OUT)
+	verilator $(VERILATOR_FLAGS) $(SIM_DEFINES) --top-module reset_bound_tb -Mdir $(RESET_BOUND_OUT)/obj -o reset_bound_tb \
+		$(SIM_RTL) $(SIM_MODELS) tests/reset_bound/reset_bound_tb.sv > $(RESET_BOUND_OUT)/build.log 2>&1 \
+		|| (tail -30 $(RESET_BOUND_OUT)/build.log; false)
+	$(RESET_BOUND_OUT)/obj/reset_bound_tb +verilator+seed+1 +period_ns=$(SIM_PERIOD) > $(RESET_BOUND_OUT)/run.log 2>&1; \
+		grep -E '^(MISS|trial|clk period|RESET BOUND)' $(RESET_BOUND_OUT)/run.log | tail -12; \
+		[ "$$(grep '^RESET BOUND' $(RESET_BOUND_OUT)/run.log | tail -1)" = "RESET BOUND PASS" ]
