@@ -301,3 +301,22 @@ record-checksums: $(RECORD_LAYOUTS)
 
 ci: $(BUILD)/$(LAST_STAGE).odb
 	$(MAKE) -k slack routing early check equiv eco-frozen eco-equiv eco-targets
+
+# the interface's reset bound (ERROR before 35 ns, OKAY from 80 ns after rst_n rises) on the 143 MHz
+# grade's RTL at 7.0 ns and on design.json's at 7.692 ns; its bad input is the grade without the
+# later core-alive flag, which must fail on a read that gets OKAY before 35 ns
+RESET_BOUND_DIR := build/reset_bound
+.PHONY: reset-bound reset-bound-fault
+reset-bound:
+	$(MAKE) -f tools/sim.mk reset-bound-run SIM_DESIGN=design143.json SIM_OUT=$(RESET_BOUND_DIR)/grade143
+	$(MAKE) -f tools/sim.mk reset-bound-run SIM_DESIGN=design.json SIM_OUT=$(RESET_BOUND_DIR)/design130
+
+reset-bound-fault:
+	@if $(MAKE) -f tools/sim.mk reset-bound-run SIM_DESIGN=design143.json SIM_DROP_DEFINES=CAPON_ALIVE_LATE \
+		SIM_OUT=$(RESET_BOUND_DIR)/no_late; then \
+	  echo "reset-bound-fault: the grade without the later core-alive flag passed"; exit 1; \
+	elif grep -q '^MISS lead .* OKAY before 35 ns' $(RESET_BOUND_DIR)/no_late/reset_bound/run.log; then \
+	  echo "reset-bound-fault: failed as it must, on an OKAY before 35 ns"; \
+	else \
+	  echo "reset-bound-fault: failed, but not on the bound"; exit 1; \
+	fi

@@ -319,6 +319,12 @@ instead of the 56% target.
        that it copies
      - equivalent
      - the equivalence tool
+   * - ``reset-bound``
+     - reads of REG_ID at leads of 30 to 85 ns after rst_n rises, at 70
+       positions of the core clock, on the grade's RTL at 7.0 ns and
+       design.json's at 7.692 ns (tests/reset_bound/reset_bound_tb.sv)
+     - ERROR before 35 ns, OKAY from 80 ns (the interface, section "Resets")
+     - the simulator
 
 Each was seen to fail:
 
@@ -335,6 +341,10 @@ Each was seen to fail:
    * - utilization
      - a record whose die is 72 um wider
      - the die differs, exit 1
+   * - reset-bound (``make reset-bound-fault``)
+     - the grade's RTL without CAPON_ALIVE_LATE
+     - RESET BOUND FAIL: 5 reads at a lead of 34.52 ns got OKAY, with the
+       first clk edge 0.05 to 0.45 ns after rst_n
    * - grade-rtl-equiv
      - the grade's RTL with the late core-alive flag as the revised side
      - both RTL proofs pass and the netlist proof gives no answer, since the

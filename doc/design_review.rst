@@ -300,9 +300,10 @@ before the grade was built.
        the tree until the SRAM leads its own read registers by 1.0 ns on
        estimated wires. A gate joins a trunk only while every load of the
        trunk keeps a 0.55 ns edge.
-     - ``make GRADE=143 sram-leads`` (0.83 to 1.04 ns, derated, extracted)
-       and the slack check of capon143 (runs/speed_grade_trial.rst,
-       runs/speed_grade.rst)
+     - ``make GRADE=143 sram-leads`` in the release 1.2 run (0.909 to
+       1.195 ns on both revisions, derated, extracted, every covariance read
+       at +0.206 ns or more) and the slack check of capon143 and capon143-eco
+       (runs/speed_grade_trial.rst, runs/speed_grade.rst)
    * - 15: The interface's 35 ns ERROR bound after a core reset rests on
        2 x 7.692 ns and one hclk cycle, and is 34 ns at 7.0 ns.
      - high
@@ -314,8 +315,10 @@ before the grade was built.
        since its reads cannot reach the failing clock phase. A probe read of
        REG_ID from 30 to 85 ns after rst_n, in a copy of the testbench that
        is not committed, got OKAY at 34.52 ns without the stage and at
-       41.52 ns with it (runs/reset_bound.rst). No committed test fails
-       without the stage.
+       41.52 ns with it (runs/reset_bound.rst). The project's own bench
+       ``make reset-bound`` does the same reads at 70 core clock positions
+       and fails without the stage (``make reset-bound-fault``: 5 reads at
+       34.52 ns got OKAY).
    * - 16: The IR estimate was half the real drop with the supply at the
        TopMetal2 straps' ends alone.
      - high
@@ -323,7 +326,8 @@ before the grade was built.
        (signoff/feed_edges.toml, written by scripts/feed_points.py). The
        TopMetal2-only feed ran as an analysis, and the integration notes
        state the feed that the block needs.
-     - the IR check of capon143 and capon143-eco, and the analyses
+     - the IR check of capon143 and capon143-eco with the edge feed (1.163%
+       and 1.164% in the release 1.2 run), and the analyses
        capon143-feed-tm2 (1.82%) and capon-change-feed-tm2 (1.64%)
        (runs/supply_feed.rst)
    * - 17: One frozen table cannot serve the drop-in and the ECO, since the
@@ -332,7 +336,36 @@ before the grade was built.
      - capon143 is frozen against the 130 MHz base layout of record (ports,
        pins, pin order, outline), and capon143-eco against the grade's own
        routed base (ports, logic, clock tree, pins, pin order, outline).
-     - the frozen check of both configurations
+     - the frozen check of both configurations in the release 1.2 run (4 of 4
+       and 6 of 6)
+
+Found while closing release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - scan_en is held by case analysis in both modes, so no repair of the
+       flow sees its slew: a 1.3 mm branch reached 2.0 ns against 1.2 ns at
+       sign-off, and the ECO revision's scan_en tree 1.089 ns against 0.75 ns.
+     - high
+     - The grade's global-route stage and its ECO repair scan_en's nets with
+       the case analysis lifted, to half the limit at global route and to the
+       ECO's margin in a routed round of its own.
+     - the electrical check of capon143 (1.089 ns against 1.2 ns) and
+       capon143-eco (0.671 ns against 0.75 ns) in the release 1.2 run
+   * - The grade's rows in runs/signoff.csv were written by figure checks
+       that left out frozen, so the ECO's goal figure had no row and the
+       record check failed a release run.
+     - low
+     - The row was written by the frozen, placement and goals checks with
+       --record in a run of their own.
+     - the record check of capon143-eco in the release 1.2 run
 
 Findings on release 1.1
 -----------------------
@@ -358,7 +391,8 @@ Findings on release 1.1
      - medium
      - It is to run alone on the machine, since it takes over 3 h and 8.5 GB
        and the kernel stopped a sign-off run beside it in release 1.1.
-     - open: not run in this release (runs/release_1_2.rst)
+     - open: not run in release 1.2, whose release runs left no slot alone
+       on the machine (runs/release_1_2.rst)
    * - The changed ECO revision keeps 7 ps of transition margin at
        spare_113_nand_0/A, the CTRL read select that the change taps,
        driven by a buf_1.
@@ -366,4 +400,6 @@ Findings on release 1.1
      - A metal-only change can neither resize nor buffer that driver. The
        grade's ECO revision lists every net within 5% of its transition
        limit (runs/speed_grade.rst).
-     - the electrical check of capon-eco-change and capon143-eco
+     - the electrical check of capon143-eco in the release 1.2 run: worst
+       0.671 ns against 0.75 ns, no net within 5% (runs/speed_grade.rst);
+       the 1.1 revision's 7 ps stay, as a metal-only change leaves them

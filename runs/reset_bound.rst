@@ -162,6 +162,31 @@ clone of a30cc6f (``signoff run signoff/capon143.toml --only design,bench -j 4
    PASS  bench        13 of 13 items passed, 48 s
    figures: bench_gate_cycles=5848
 
+The committed reset-bound check
+-------------------------------
+
+In release 1.2 the project gained a bench of its own for the bound,
+tests/reset_bound/reset_bound_tb.sv, written from the interface and outside the
+locked testbench: ``make reset-bound`` reads REG_ID at leads of 30.02 to
+85.02 ns after rst_n rises, in 0.5 ns steps, with the core clock stopped during
+the reset and started so that its first rising edge comes 0.05 to 6.95 ns after
+the release (70 positions), and fails on any OKAY before 35 ns or ERROR from
+80 ns on. ``make reset-bound-fault`` builds the grade without
+``CAPON_ALIVE_LATE`` and passes only if the bench fails on an OKAY before 35 ns.
+Run in the working tree (build/reset_bound, Verilator, about 15 s each)::
+
+   grade143, 7.0 ns:   7770 reads, first OKAY at a lead of 41.52 ns, last ERROR at 47.52 ns
+                       RESET BOUND PASS
+   design130, 7.692 ns: 7770 reads, first OKAY at a lead of 35.52 ns, last ERROR at 42.02 ns
+                       RESET BOUND PASS
+   no_late, 7.0 ns:    MISS lead 34.52 ns, first clk 0.05 ns after rst_n: OKAY before 35 ns
+                       (and at 0.15, 0.25, 0.35 and 0.45 ns)
+                       7770 reads, first OKAY at a lead of 34.52 ns, last ERROR at 40.52 ns
+                       RESET BOUND FAIL (5 misses)
+
+The first OKAY and last ERROR of each build are those of the uncommitted probe
+above. CI runs both targets.
+
 Four-state reset check
 ----------------------
 
@@ -178,8 +203,8 @@ did not run at 7.0 ns.
 Not checked
 -----------
 
-* The locked bench has no run that fails without the extra stage. Only the
-  uncommitted copy of the testbench above showed the fault.
+* The locked bench has no run that fails without the extra stage; the
+  project's own reset-bound bench does (above).
 * Synthesized and routed netlists of the grade, and the four-state check at
   7.0 ns.
 * The extra flop is outside the equivalence proof of the grade against
