@@ -362,6 +362,24 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.14
+   * - `Release 1.2 <release_1_2.rst>`_, 143 MHz base (trial run 11), sign-off
+     - 173,261 at synthesis (sign-off's count)
+     - sign-off
+     - +0.088
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 3.14
+   * - `Release 1.2 <release_1_2.rst>`_, 143 MHz ECO with the scan_en round, sign-off
+     - 173,261 at synthesis (sign-off's count)
+     - sign-off
+     - +0.088
+     - 0
+     - +0.082 (60 ps)
+     - 0
+     - 0
+     - 3.14
 
 The routed base layout of record of release 1.1, drawn in the release build
 (the changed base revision differs from it only in the window of

@@ -3,7 +3,7 @@
 
 The grade was built with ``make GRADE=143`` in build/flow143 from design143.json
 (design.json's RTL with CAPON_GRADE_143 and CAPON_ALIVE_LATE), flow/settings143.tcl and
-constraints/capon143_func.sdc. Nine runs from the same synthesis decided the grade's clock,
+constraints/capon143_func.sdc. Eleven runs from the same synthesis decided the grade's clock,
 repair, scan and ECO settings. Each changed one cause found in the run before it, and runs 7
 to 9 were built from an empty folder. Slack is at the slow
 corner with 5% OCV and 230 ps of setup uncertainty, from the flow's own reports unless a row
@@ -145,8 +145,8 @@ Runs
      - +0.111
      - 42,352 um2
 
-Runs 10 and 11 differ from run 9 only from global route on. Run 11 is the grade's base layout
-for the next release run.
+Runs 10 and 11 differ from run 9 only from global route on. Run 11 is the grade's base layout,
+and with the ECO's scan_en round below, the release run of ``2cd4bf4`` (runs/release_1_2.rst).
 
 Causes and fixes
 ----------------
@@ -194,6 +194,19 @@ afterwards; it added 611 buffers in 604 nets. The release run of run 10 still fo
 scan-enable pins in covariance lane 3 at up to 1.361 ns once extracted, since the repair had
 met 1.2 ns on global-route estimates. Run 11 repairs scan_en to half the limit, which also
 leaves room for the ECO revision's 0.75 ns.
+
+Run 11's base revision then passed the sign-off command's electrical and slack checks
+(setup +0.088 ns, hold +0.102 ns), but its ECO revision failed the 0.75 ns transition limit on
+93 pins of the scan_en tree, worst 1.089 ns at rebuffer36705/A, because the ECO's own repair
+also runs under scan_en's case analysis. The ECO (eco/eco.tcl, with eco_repair_scan_enable in
+flow/settings143.tcl) now gives scan_en's nets one routed round of their own with the case
+analysis lifted, ahead of its repair, and reads the constraints again after it. On run 11's
+base the round found 128 slew violations at the ECO's repair target (0.6 ns on the flow's
+extraction), resized 92 cells and added 42 buffers, and the ECO's repair after it changed
+nothing. On that ECO revision (build/flow143i, a copy of run 11's base) the sign-off command's
+electrical check passed at 0.75 ns with the worst pin at 0.671 ns (_205702_/A), slack at setup
++0.088 ns and hold +0.082 ns at 60 ps, and frozen 6 of 6 (42 cells added, 92 resized, 118
+moved, 529 nets rerouted), in one run with ``--only electrical,slack,frozen``.
 
 Worst paths by cause
 --------------------

@@ -86,6 +86,18 @@ folder:
      - 127.1 mW
      - 1.818%, 21.8 mV
      - 1.807%, 21.7 mV
+   * - 143 MHz grade, base revision of release 1.2
+     - edges (sign-off)
+     - capon143, release build of ``2cd4bf4``
+     - 127.4 mW
+     - 1.163%, 14.0 mV
+     - 1.164%, 14.0 mV
+   * - 143 MHz grade, ECO revision of release 1.2
+     - edges (sign-off)
+     - capon143-eco, release build of ``2cd4bf4``
+     - 127.4 mW
+     - 1.163%, 14.0 mV
+     - 1.164%, 14.0 mV
 
 Every feed meets the specification's 3% on both rails. The worst points lie
 at the middle of the strip (x 2,500 to 2,980 um), as the report lines show::
@@ -180,8 +192,9 @@ worst case seen is a sixth of the limit, so the grid stays as it is.
 Not run
 -------
 
-* The edge feed on the 143 MHz grade's layout, and any feed on the grade's
-  routed layouts after the first one or on the ECO revisions.
+* The TopMetal2-only feed on the grade's released layouts (the grade's sign-off runs feed at
+  the edges, 1.163% and 1.164% in the release build of ``2cd4bf4``, worst at the clock
+  buffer clkbuf_8_100__f_clk at x 2,570 um).
 * The whole-strap feed on release 1.1's changed base revision was not run
   again. Its figures and the worst point's place are not in the release
   record, so the place of release 1.1's worst VDD point is not known.
