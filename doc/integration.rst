@@ -205,7 +205,12 @@ the place of release 1.1's base layout, so it drops into the same slot of the
 SoC floorplan and needs no change of the SoC's pin map. The sign-off command
 compares its ports, pins, pin order and outline with release 1.1's base layout
 of record. Both revisions are delivered, the base and the ECO revision, and
-``make GRADE=143 handoff`` writes their views to ``build/handoff143``.
+``make GRADE=143 handoff`` writes their views to ``build/handoff143`` (their
+SHA-256 sums from the release build are in runs/handoff_1_2.sha256). The
+supply must reach the TopMetal2 strap ends on the west and east edges, as for
+release 1.1 (see "Supply feed"); with that feed alone the grade's drop is
+1.82%, so the SoC's grid must deliver the strap ends within 1.18% of the
+supply.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +232,16 @@ of record. Both revisions are delivered, the base and the ECO revision, and
      - ERROR up to 41.0 ns, OKAY from 68.0 ns
    * - power (workload, typical corner)
      - 117.0 mW
-     - 127.3 mW
+     - 127.4 mW (release 1.2 run)
    * - supply feed
      - TopMetal2 strap ends, west and east
      - the same
+   * - static drop, supply at the edges (sign-off)
+     - 1.07% VDD, 1.06% VSS (analysis)
+     - 1.163% VDD, 1.164% VSS
+   * - static drop, TopMetal2 ends alone
+     - 1.64% VDD, 1.62% VSS
+     - 1.82% VDD, 1.81% VSS (the grade's first routed layout)
 
 Every budget of the schedule is in clk cycles, so the imaging rate scales with
 the clock. The one difference in behaviour is the core-alive flag, which the
@@ -240,6 +251,6 @@ rst_n, as the interface asks, sees no difference.
 
 The grade's SRAMs are clocked earlier than its registers. Each covariance SRAM
 has a clock gate of its own, enabled as its lane's, which the clock stage
-moves up the tree, so the SRAM leads its own read registers by 0.91 to 1.18 ns
-at the slow corner. The block's clock insertion delay, which the timing views
+moves up the tree, so the SRAM leads its own read registers by 0.91 to 1.20 ns
+at the slow corner (release 1.2 run, both revisions). The block's clock insertion delay, which the timing views
 carry, is that of its registers.
