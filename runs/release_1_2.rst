@@ -121,5 +121,9 @@ What stays open
   it (runs/reset_bound.rst); it is not part of ``make signoff``.
 * Nine mutant survivors of release 1.0 still have no killing test; the grade's sign-off runs
   list the same nine.
-* CI passed on commit ``a2e5715`` in 1,662 s (the issue tracker's record of that landing);
-  its log was not read here, and CI was not run on the later commits.
+* CI is not a sign-off. ``bash .ci/run`` passed from a fresh clone of commit ``046a098``, as
+  root with an empty HOME, in 24 min 10 s (exit 0): the configurations validated, the sign-off
+  command's lock, design, bench, coverage and mutant checks on the layouts of record's
+  description, design and bench on the changed and the grade's descriptions (13 of 13 runs at
+  7.0 ns), ``make reset-bound`` and ``make reset-bound-fault``, and the 130 MHz and the grade's
+  layouts built with their CI checks.
