@@ -95,7 +95,9 @@ handoff_view = FLOW_INPUT=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(3) HANDOFF_SDC=
 # two RTL revisions against each other, in three proofs that chain: each revision's synthesized netlist
 # against its RTL, guided by its synthesis stages, and the two netlists register by register, where a
 # copy of a clock gate stands for the gate that it copies
-#  $(call rtl_equivalence,RTL_FILES,GOLDEN_DEFINES,REVISED_DEFINES,PROOF_DIR)
+#  $(call rtl_equivalence,RTL_FILES,GOLDEN_DEFINES,REVISED_DEFINES,PROOF_DIR[,NETLIST_KEYS])
+#  NETLIST_KEYS: more job lines for the netlist proof, such as "clock_gates: as_enables", where a
+#  clock gate of the revised netlist stands for a load enable of the golden one
 rtl_equivalence = rm -rf $(4) && \
 	$(call synthesize,$(4)/golden/synth,$(1),$(2)) && $(call synthesize,$(4)/revised/synth,$(1),$(3)) && \
 	for side in golden revised; do \
@@ -113,7 +115,7 @@ rtl_equivalence = rm -rf $(4) && \
 	done && \
 	mkdir -p $(4)/netlists/in && cp $(4)/golden/synth/synth.v $(4)/netlists/in/golden.v && \
 	cp $(4)/revised/synth/synth.v $(4)/netlists/in/capon.v && \
-	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "registers: paired" "cloned_gates: allow" \
+	printf '%s\n' "input_paths: [in/golden.v, in/capon.v]" $(equiv_common) "mode: replace" "registers: paired" "cloned_gates: allow" $(5) \
 		> $(4)/netlists/job.yaml && \
 	( cd $(4)/netlists && eqcheck --config job.yaml > log.txt 2>&1 ) \
 	|| { echo "equivalence: the netlist proof failed"; tail -20 $(4)/netlists/log.txt; exit 1; }; \

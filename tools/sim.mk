@@ -29,7 +29,9 @@ SIM_TOP = $(call design_list,[d['bench']['top']])
 SIM_PERIOD = $(call design_list,[str(d['clocks'][0]['period_ns'])])
 # SIM_DROP_DEFINES leaves defines of the description out, for a check's bad input
 SIM_DROP_DEFINES ?=
-SIM_DEFINES = $(addprefix -D,$(filter-out $(SIM_DROP_DEFINES),$(call design_list,d.get('defines') or [])))
+# SIM_ADD_DEFINES adds defines to the description's, for a check's bad input
+SIM_ADD_DEFINES ?=
+SIM_DEFINES = $(addprefix -D,$(filter-out $(SIM_DROP_DEFINES),$(call design_list,d.get('defines') or [])) $(SIM_ADD_DEFINES))
 
 # same switches as the sign-off build, so run times compare
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -37,7 +39,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 	--x-initial unique --x-assign unique -j $(SIM_JOBS) \
 	--MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-build bench-run xstate reset-bound-run
+.PHONY: bench bench-build bench-run xstate reset-bound-run lp-gate-run
 
 bench-build: $(SIM_OUT)/obj/$(SIM_TOP)
 
@@ -85,3 +87,17 @@ reset-bound-run:
 	$(RESET_BOUND_OUT)/obj/reset_bound_tb +verilator+seed+1 +period_ns=$(SIM_PERIOD) > $(RESET_BOUND_OUT)/run.log 2>&1; \
 		grep -E '^(MISS|trial|clk period|RESET BOUND)' $(RESET_BOUND_OUT)/run.log | tail -12; \
 		[ "$$(grep '^RESET BOUND' $(RESET_BOUND_OUT)/run.log | tail -1)" = "RESET BOUND PASS" ]
+
+# the low-power revision's clock-gate checks (tb/lp/capon_lp_checks.sv) on a netlist, in four states
+# with the kit's cell and SRAM models, so that each clock-gate cell carries its monitor; one run of
+# the description's bench: LP_NETLIST, LP_RUN (its plusargs), LP_LOG. It passes on exit 0 with
+# BENCH PASS last and no ERROR, and, where LP_FRAMES is 1, with a frame judged by the gate rules.
+LP_FRAMES ?= 1
+lp-gate-run:
+	mkdir -p $(dir $(LP_LOG))
+	timeout 1800 poppy sim --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --top $(SIM_TOP) --seed 1 \
+		-DFUNCTIONAL -DUNIT_DELAY= $(SIM_BENCH) $(LP_NETLIST) $(SIM_MODELS) $(LP_RUN) +period_ns=$(SIM_PERIOD) \
+		> $(LP_LOG) 2>&1; \
+	status=$$?; grep '^lp checks\|ERROR\|^BENCH' $(LP_LOG) | tail -6; \
+	[ $$status -eq 0 ] && [ "$$(grep -v '^ *$$' $(LP_LOG) | tail -1)" = "BENCH PASS" ] && ! grep -q 'ERROR' $(LP_LOG) \
+		&& { [ "$(LP_FRAMES)" != 1 ] || grep -q '^lp checks: frame' $(LP_LOG); }
