@@ -14,7 +14,7 @@ CHECK_DIR = build/checks/$(notdir $(patsubst %/,%,$(dir $(CHECK_DEF))))_$(basena
 
 # two sessions of two threads at a time
 OWN_CHECKS := clock-slew clock-skew hold-buffers utilization outline scan-shift
-ifeq ($(GRADE),143)
+ifneq ($(GRADE),130)
 OWN_CHECKS += sram-leads
 endif
 own-checks:

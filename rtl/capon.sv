@@ -246,6 +246,9 @@ module capon #(
   snap_in u_snap_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+`ifdef CAPON_LP
+    .scan_en      (scan_en),
+`endif
     .snap_data    (snap_data),
     .snap_valid   (snap_valid),
     .snap_sop     (snap_sop),
@@ -301,7 +304,12 @@ module capon #(
   logic        ld_zero;
 
   load_unit u_load_unit (
+`ifdef CAPON_LP
+    .clk_free     (clk),
+    .scan_en      (scan_en),
+`else
     .clk          (clk),
+`endif
     .rst_n        (core_rst_n),
     .ld_start     (ld_start),
     .ld_gate      (ld_gate),
@@ -334,7 +342,12 @@ module capon #(
   );
 
   chol_unit u_chol_unit (
+`ifdef CAPON_LP
+    .clk_free   (clk),
+    .scan_en    (scan_en),
+`else
     .clk        (clk),
+`endif
     .rst_n      (core_rst_n),
     .ld_valid   (ld_valid),
     .ld_bank    (ld_bank),

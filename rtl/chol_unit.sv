@@ -1,7 +1,14 @@
 module chol_unit
     import capon_sched_pkg::*;
 (
+`ifdef CAPON_LP
+    // low-power revision: the engine's clock is gated inside, from clk_free, which the factor
+    // memories, the lanes' read path and the hand-over keep
+    input  logic        clk_free,
+    input  logic        scan_en,
+`else
     input  logic        clk,
+`endif
     input  logic        rst_n,
 
     input  logic        ld_valid,
@@ -29,6 +36,10 @@ module chol_unit
     input  logic [7:0]  fac_rd_addr,
     output logic [47:0] fac_rd_data
 );
+
+`ifdef CAPON_LP
+    logic clk;
+`endif
 
     localparam logic [7:0] CROSS_BASE = 8'd136;
 
@@ -230,9 +241,13 @@ module chol_unit
             started    <= 1'b0;
             parity     <= 1'b0;
             finished   <= 1'b0;
+`ifndef CAPON_LP
             ld_ready   <= 1'b0;
+`endif
         end else begin
+`ifndef CAPON_LP
             ld_ready <= (!running && !(accept && ld_last)) || done;
+`endif
 
             if (!running) begin
                 if (accept && ld_last) begin
@@ -295,6 +310,16 @@ module chol_unit
         end
     end
 
+`ifdef CAPON_LP
+    always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+            ld_ready <= 1'b0;
+        end else begin
+            ld_ready <= (!running && !(accept && ld_last)) || done;
+        end
+    end
+
+`endif
     // engine access to the bank being loaded or factored
     logic        engine_en;
     logic        engine_wr;
@@ -374,7 +399,11 @@ module chol_unit
         assign mem_addr    = engine_here ? engine_addr : fac_rd_addr;
 
         sram_1p_256x48 u_sram (
+`ifdef CAPON_LP
+            .clk     (clk_free),
+`else
             .clk     (clk),
+`endif
             .rst_n   (rst_n),
             .en      (mem_en),
             .wr      (engine_here && engine_wr),
@@ -392,7 +421,11 @@ module chol_unit
     end
 
     // lane read data, three cycles after the request
+`ifdef CAPON_LP
+    always_ff @(posedge clk_free) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         lane_bank_q[1] <= fac_rd_bank;
         lane_bank_q[2] <= lane_bank_q[1];
         lane_bank_q[3] <= lane_bank_q[2];
@@ -684,7 +717,11 @@ module chol_unit
     assign done = running && finished && root_count == 5'd16;
 
     // hand-over
+`ifdef CAPON_LP
+    always_ff @(posedge clk_free or negedge rst_n) begin
+`else
     always_ff @(posedge clk or negedge rst_n) begin
+`endif
         if (!rst_n) begin
             fac_ready  <= 2'b00;
             fac_shift0 <= 6'd0;
@@ -713,5 +750,24 @@ module chol_unit
             end
         end
     end
+
+`ifdef CAPON_LP
+    // Low-power revision: the engine, its reciprocal square root included, is clocked while a
+    // gate's words are loaded into it and while it factors (a power-only enable); the factor
+    // memories, the lanes' read path, ld_ready and the hand-over stay on clk_free. Open in reset
+    // and in scan shift.
+`ifdef CAPON_LP_OPEN
+    localparam bit HOLD_OPEN = 1'b1;
+`else
+    localparam bit HOLD_OPEN = 1'b0;
+`endif
+
+    clock_gate u_unit_gate (
+        .clk        (clk_free),
+        .enable     (ld_valid | running | ~rst_n | HOLD_OPEN),
+        .test_enable(scan_en),
+        .gated_clk  (clk)
+    );
+`endif
 
 endmodule

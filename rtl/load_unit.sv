@@ -1,5 +1,11 @@
 module load_unit (
+`ifdef CAPON_LP
+    // low-power revision: the unit's clock is gated inside, from clk_free
+    input  logic        clk_free,
+    input  logic        scan_en,
+`else
     input  logic        clk,
+`endif
     input  logic        rst_n,
     input  logic        ld_start,
     input  logic [3:0]  ld_gate,
@@ -30,6 +36,10 @@ module load_unit (
     output logic [5:0]  ld_shift,
     output logic        ld_zero
 );
+
+`ifdef CAPON_LP
+    logic clk;
+`endif
 
     localparam logic [1:0] STATE_IDLE   = 2'd0;
     localparam logic [1:0] STATE_SCAN   = 2'd1;
@@ -345,5 +355,24 @@ module load_unit (
             end
         end
     end
+
+`ifdef CAPON_LP
+    // Low-power revision: the whole unit is clocked only from ld_start, one cycle ahead of its
+    // first edge, until its state is idle and its read pipeline and output are empty (a
+    // power-only enable); open in reset and in scan shift.
+`ifdef CAPON_LP_OPEN
+    localparam bit HOLD_OPEN = 1'b1;
+`else
+    localparam bit HOLD_OPEN = 1'b0;
+`endif
+
+    clock_gate u_unit_gate (
+        .clk        (clk_free),
+        .enable     (ld_start | (state != STATE_IDLE) | (|ret_valid) | raw_valid | cand_valid | ld_valid
+                     | ~rst_n | HOLD_OPEN),
+        .test_enable(scan_en),
+        .gated_clk  (clk)
+    );
+`endif
 
 endmodule

@@ -1,6 +1,9 @@
 module snap_in (
     input  logic        clk,
     input  logic        rst_n,
+`ifdef CAPON_LP
+    input  logic        scan_en,
+`endif
     input  logic [47:0] snap_data,
     input  logic        snap_valid,
     input  logic        snap_sop,
@@ -201,6 +204,56 @@ module snap_in (
         end
     end
 
+`ifdef CAPON_LP
+    // Low-power revision: the snapshot buffer and the channel copy are clocked only by
+    // their load enables (gates that replace load enables), and the operand pipeline
+    // below only while the accumulator lanes' clocks run (a power-only enable). Each
+    // gate is open in reset and in scan shift.
+`ifdef CAPON_LP_OPEN
+    localparam bit HOLD_OPEN = 1'b1;
+`else
+    localparam bit HOLD_OPEN = 1'b0;
+`endif
+    logic fill_clk;
+    logic chan_clk;
+    logic pipe_clk;
+
+    clock_gate u_fill_gate (
+        .clk        (clk),
+        .enable     (window_beat | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (fill_clk)
+    );
+
+    clock_gate u_chan_gate (
+        .clk        (clk),
+        .enable     ((issue & (count == 5'd0)) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (chan_clk)
+    );
+
+    clock_gate u_pipe_gate (
+        .clk        (clk),
+        .enable     (acc_en | ~rst_n | HOLD_OPEN),
+        .test_enable(scan_en),
+        .gated_clk  (pipe_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+        for (int r = 0; r < 8; r++) begin
+            if (beat_row == 3'(r)) begin
+                fill[r] <= snap_data;
+            end
+        end
+    end
+
+    always_ff @(posedge chan_clk) begin
+        for (int r = 0; r < 8; r++) begin
+            chan[2*r]   <= fill[r][23:0];
+            chan[2*r+1] <= fill[r][47:24];
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         for (int r = 0; r < 8; r++) begin
             if (window_beat && beat_row == 3'(r)) begin
@@ -217,6 +270,7 @@ module snap_in (
             end
         end
     end
+`endif
 
     // entry issue
     always_ff @(posedge clk or negedge rst_n) begin
@@ -259,7 +313,11 @@ module snap_in (
     logic [3:0] sel_j [4];
     logic       sel_diag;
 
+`ifdef CAPON_LP
+    always_ff @(posedge pipe_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         sel_diag <= (count < 5'd2);
         for (int k = 0; k < 4; k++) begin
             sel_j[k] <= PAIRS[(4*count + k)*8 +: 4];
@@ -271,7 +329,11 @@ module snap_in (
     logic [23:0] x_j [4];
     logic        opnd_diag;
 
+`ifdef CAPON_LP
+    always_ff @(posedge pipe_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         opnd_diag <= sel_diag;
         for (int k = 0; k < 4; k++) begin
             x_i[k] <= chan[sel_i[k]];
@@ -307,7 +369,11 @@ module snap_in (
     logic signed [24:0] sum_re [4];
     logic signed [24:0] sum_im [4];
 
+`ifdef CAPON_LP
+    always_ff @(posedge pipe_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
         for (int k = 0; k < 4; k++) begin
             sum_re[k] <= op_a1[k] * op_a2[k] + op_b1[k] * op_b2[k];
             sum_im[k] <= op_c1[k] * op_c2[k] + op_d1[k] * op_d2[k];

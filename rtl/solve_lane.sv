@@ -48,8 +48,33 @@ module solve_lane
   logic gated_clk;
   logic gate_enable;
 
+`ifdef CAPON_LP
+  // Low-power revision: power-only enables. The slot bus and the factor and steering
+  // buses pass a lane only while a slot runs on them, the result chain only while a
+  // result passes or waits, and the squarer's operands and product hold except in the
+  // two cycles of each squared norm. Each gate is open in reset and in scan shift.
+`ifdef CAPON_LP_OPEN
+  localparam bit HOLD_OPEN = 1'b1;
+`else
+  localparam bit HOLD_OPEN = 1'b0;
+`endif
+  logic bus_clk;
+  logic chain_clk;
+
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (sb_run | sb_run_out | ~rst_n | HOLD_OPEN),
+    .test_enable(scan_en),
+    .gated_clk  (bus_clk)
+  );
+`endif
+
   // slot bus registers
+`ifdef CAPON_LP
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+`else
   always_ff @(posedge clk or negedge rst_n) begin
+`endif
     if (!rst_n) begin
       sb_run_out      <= 1'b0;
       sb_slot_out     <= 8'd0;
@@ -73,7 +98,11 @@ module solve_lane
     end
   end
 
+`ifdef CAPON_LP
+  always_ff @(posedge bus_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     sb_fac_out <= sb_fac;
     sb_stv_out <= sb_stv;
   end
@@ -381,6 +410,35 @@ module solve_lane
   logic [2:0]         flags2;
   logic [2:0]         flags3;
 
+`ifdef CAPON_LP
+  logic operand_clk;
+  logic square_clk;
+
+  clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     ((v3 & rsq3) | n1 | ~rst_n | HOLD_OPEN),
+    .test_enable(scan_en),
+    .gated_clk  (operand_clk)
+  );
+
+  clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (n1 | n2 | ~rst_n | HOLD_OPEN),
+    .test_enable(scan_en),
+    .gated_clk  (square_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (n1) begin
+      square_in <= held_im;
+    end else begin
+      square_in <= w_re;
+    end
+    held_im <= w_im;
+  end
+
+  always_ff @(posedge gated_clk) begin
+`else
   always_ff @(posedge gated_clk) begin
     if (n1) begin
       square_in <= held_im;
@@ -388,6 +446,7 @@ module solve_lane
       square_in <= w_re;
     end
     held_im <= w_im;
+`endif
     if (v3 && rsq3) begin
       flags1 <= {bank3, head3, tail3};
     end
@@ -397,7 +456,11 @@ module solve_lane
 
   logic [54:0] square;
 
+`ifdef CAPON_LP
+  always_ff @(posedge square_clk) begin
+`else
   always_ff @(posedge gated_clk) begin
+`endif
     square <= 55'(56'(square_in) * 56'(square_in));
   end
 
@@ -501,7 +564,18 @@ module solve_lane
     end
   end
 
+`ifdef CAPON_LP
+  clock_gate u_chain_gate (
+    .clk        (clk),
+    .enable     (res_valid_in | pending | ~rst_n | HOLD_OPEN),
+    .test_enable(scan_en),
+    .gated_clk  (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (res_valid_in) begin
       res_data_out <= res_data_in;
     end else begin

@@ -37,7 +37,13 @@ module chol_tb;
     logic [47:0] fac_rd_data;
 
     chol_unit dut (
+`ifdef CAPON_LP
+        // the low-power revision gates the engine's clock inside
+        .clk_free    (clk),
+        .scan_en     (1'b0),
+`else
         .clk         (clk),
+`endif
         .rst_n       (rst_n),
         .ld_valid    (ld_valid),
         .ld_bank     (ld_bank),
@@ -62,6 +68,7 @@ module chol_tb;
         .fac_rd_addr (fac_rd_addr),
         .fac_rd_data (fac_rd_data)
     );
+
 
     always #3.846 clk = ~clk;
 

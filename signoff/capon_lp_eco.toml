@@ -1,0 +1,40 @@
+include = ["signoff/capon_lp.limits.toml", "signoff/capon_common.toml", "signoff/capon_lp_eco_targets.toml", "signoff/feed_edges.toml"]
+design = "design_lp.json"
+name = "capon-lp-eco"
+patience = 4
+
+# -D layout=final judges the revision's base layout against the ECO targets, for the figures before the ECO
+# -D lp=FOLDER judges a copy of the revision's build
+[vars]
+layout = "eco"
+lp = "build/flow_lp"
+
+[files]
+synth = "$lp/synth.v"
+def = "$lp/$layout.def"
+gds = "$lp/$layout.gds"
+
+[frozen]
+start = "$lp/final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO repairs transition and hold on the low-power revision's routed base layout with its clock tree, SRAM places, pins and scan order frozen; the base layout holds the drop-in"
+
+# the ECO may add, resize or move at most 3% of the instances
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_resized + cells_moved) * 100.0 / placed_cells"
+max = 3
+
+# the locked limits bind 40 ps and 1.2 ns first, so neither loosened file fails a check of the
+# command; the own check that reads the ECO constraints as the timing runs do must catch both
+[[fault]]
+patch = "tests/faults/eco_hold_uncertainty.patch"
+command = "make GRADE=lp eco-targets"
+says = "fail hold uncertainty"
+needs = ["build/flow_lp/eco.def"]
+
+[[fault]]
+patch = "tests/faults/eco_max_transition.patch"
+command = "make GRADE=lp eco-targets"
+says = "fail max transition"
+needs = ["build/flow_lp/eco.def"]
