@@ -376,9 +376,10 @@ lp-checks-fault:
 
 # the low-power revision's gates that replace load enables keep design.json's cycle behaviour: its RTL
 # with every power-only enable held open (CAPON_LP_OPEN) is proved equal to design.json's, with its
-# clock gates taken as the enables that they replace; the power-only enables have the checks above
+# clock gates taken as the enables that they replace and scan_en low (a clock gate opens on it, and the
+# scan shift simulation covers its high side); the power-only enables have the checks above
 LP_PROOF_DEFINES = $(call design_defines,design_lp.json) CAPON_LP_OPEN
 .PHONY: lp-rtl-equiv
 lp-rtl-equiv:
 	mkdir -p build/lp_rtl_equiv
-	$(call rtl_equivalence,$(call design_files,design.json),$(call design_defines,design.json),$(LP_PROOF_DEFINES),$(realpath build)/lp_rtl_equiv,"clock_gates: as_enables")
+	$(call rtl_equivalence,$(call design_files,design.json),$(call design_defines,design.json),$(LP_PROOF_DEFINES),$(realpath build)/lp_rtl_equiv,"clock_gates: as_enables" "constants: {scan_en: 0}")

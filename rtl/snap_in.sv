@@ -214,20 +214,23 @@ module snap_in (
 `else
     localparam bit HOLD_OPEN = 1'b0;
 `endif
+    // the reset term of the two load-enable gates only loads words that nothing reads; the
+    // register-by-register proof against design.json's RTL (CAPON_LP_OPEN) leaves it out
+    localparam bit RESET_LOADS = !HOLD_OPEN;
     logic fill_clk;
     logic chan_clk;
     logic pipe_clk;
 
     clock_gate u_fill_gate (
         .clk        (clk),
-        .enable     (window_beat | ~rst_n),
+        .enable     (window_beat | (~rst_n & RESET_LOADS)),
         .test_enable(scan_en),
         .gated_clk  (fill_clk)
     );
 
     clock_gate u_chan_gate (
         .clk        (clk),
-        .enable     ((issue & (count == 5'd0)) | ~rst_n),
+        .enable     ((issue & (count == 5'd0)) | (~rst_n & RESET_LOADS)),
         .test_enable(scan_en),
         .gated_clk  (chan_clk)
     );

@@ -52,7 +52,8 @@ module solve_lane
   // Low-power revision: power-only enables. The slot bus and the factor and steering
   // buses pass a lane only while a slot runs on them, the result chain only while a
   // result passes or waits, and the squarer's operands and product hold except in the
-  // two cycles of each squared norm. Each gate is open in reset and in scan shift.
+  // two cycles of each squared norm, behind the lane's own gate. Each gate is open in reset and in scan
+  // shift.
 `ifdef CAPON_LP_OPEN
   localparam bit HOLD_OPEN = 1'b1;
 `else
@@ -415,14 +416,14 @@ module solve_lane
   logic square_clk;
 
   clock_gate u_operand_gate (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     ((v3 & rsq3) | n1 | ~rst_n | HOLD_OPEN),
     .test_enable(scan_en),
     .gated_clk  (operand_clk)
   );
 
   clock_gate u_square_gate (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (n1 | n2 | ~rst_n | HOLD_OPEN),
     .test_enable(scan_en),
     .gated_clk  (square_clk)

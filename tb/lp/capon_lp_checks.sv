@@ -22,6 +22,9 @@
 //     channel copy (32 entries, 7 cycles of tail, one of start); load_unit's and chol_unit's
 //     engine gates open at most 2,000 times for each of the 16 gates of a frame (specification: loading and factorization
 //     take at most 2,000 cycles a gate).
+//  4. open in reset: each new gate passes a clock edge during every core reset (rst_n low) of three
+//     cycles or more, so that registers without a reset take their values as on the free clock; the
+//     squarer's two gates, which take the lane's own gated clock, pass what that clock passes.
 // A frame cut by rst_n is not judged by rules 2 and 3.
 //
 // It also prints the workload's phases as FIGURE lines in ns, for the power split's windows:
@@ -31,7 +34,9 @@ package capon_lp_pkg;
   // set by capon_lp_phases from the ports
   bit idle = 1'b0;
   bit counting = 1'b0;
+  bit in_reset = 1'b0;
   int unsigned edges[string];
+  int unsigned reset_edges[string];
   int unsigned errors = 0;
 
   function automatic bit is_new_gate(input string path);
@@ -87,7 +92,10 @@ module capon_lp_gate_mon (
   initial begin
     path = capon_lp_pkg::gate_path($sformatf("%m"));
     watched = capon_lp_pkg::is_new_gate(path);
-    if (watched) capon_lp_pkg::edges[path] = 0;
+    if (watched) begin
+      capon_lp_pkg::edges[path] = 0;
+      capon_lp_pkg::reset_edges[path] = 0;
+    end
   end
 
   always @(posedge GCLK) begin
@@ -97,6 +105,7 @@ module capon_lp_gate_mon (
         $error("lp gate %s: open at %0.1f ns while the block is idle", path, $realtime);
       end
       if (capon_lp_pkg::counting) capon_lp_pkg::edges[path]++;
+      if (capon_lp_pkg::in_reset) capon_lp_pkg::reset_edges[path]++;
     end
   end
 endmodule
@@ -245,6 +254,26 @@ module capon_lp_phases (
         ctrl_write_pending <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_hready && ahb_haddr == REG_CTRL;
         data_phase_first <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_hready && ahb_haddr == REG_CTRL;
       end
+    end
+  end
+
+  // rule 4: open in reset. Every new gate passes an edge during each core reset of 3 cycles or more.
+  int reset_cycles = 0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles == 0) foreach (capon_lp_pkg::reset_edges[p]) capon_lp_pkg::reset_edges[p] = 0;
+      reset_cycles++;
+      capon_lp_pkg::in_reset = 1'b1;
+    end else if (reset_cycles > 0) begin
+      if (reset_cycles >= 3) begin
+        foreach (capon_lp_pkg::reset_edges[p]) begin
+          // the squarer's gates take the lane's own gated clock, which the lane's gate (as in
+          // design.json) holds closed in reset, so they can pass only what it passes
+          if (capon_lp_pkg::reset_edges[p] == 0 && !capon_lp_pkg::has(p, ".u_operand_gate.") && !capon_lp_pkg::has(p, ".u_square_gate.")) fail($sformatf("%s passed no edge in a core reset of %0d cycles", p, reset_cycles));
+        end
+      end
+      reset_cycles = 0;
+      capon_lp_pkg::in_reset = 1'b0;
     end
   end
 
