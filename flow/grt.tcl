@@ -31,19 +31,6 @@ if {[info exists repair_scan_enable] && $repair_scan_enable} {
     estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $setup_margin
-# where the settings ask, cells off the critical paths are downsized for area and power down to the
-# routed stage's setup margin, under a transition limit of recover_power_slew, so that the ECO's
-# tighter limit has nothing to undo
-if {[info exists recover_power_pct]} {
-    foreach mode {func shift} {
-        set_mode $mode
-        set_max_transition $recover_power_slew [current_design]
-    }
-    set_mode func
-    repair_timing -recover_power $recover_power_pct -setup_margin $route_setup_margin
-    read_constraints
-    estimate_parasitics -global_routing
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -60,10 +60,6 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 proc read_constraints {} {
     read_sdc -mode func $::func_sdc
     read_sdc -mode shift $::shift_sdc
-    # the layout's own additions to the shift mode, where the settings name them
-    if {[info exists ::shift_flow_sdc]} {
-        read_sdc -mode shift $::shift_flow_sdc
-    }
 }
 set_mode func
 read_constraints

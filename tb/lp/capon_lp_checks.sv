@@ -1,6 +1,10 @@
-// Checks of the low-power revision's clock gates, beside the locked bench (tb/capon_tb.sv).
+// Checks of the low-power revision's clock gates, run beside the locked bench (tb/capon_tb.sv) by
+// make lp-checks (RTL, every run of the description) and make GRADE=lp lp-gate-checks (the
+// synthesized and base layout netlists with the kit's cells). They are not among the description's
+// bench files, since the sign-off command's design check refuses a bench that reaches inside the
+// design, as these bind statements do.
 //
-// Nothing here drives the design or reaches into it by name. Two kinds of monitor are bound in:
+// Nothing here drives the design. Two kinds of monitor are bound in:
 //  - capon_lp_phases into the top level `capon`, where it reads only the ports, which the RTL and
 //    the netlists share: the core reset, AHB-Lite writes of CTRL, snapshot beats and pixels;
 //  - capon_lp_gate_mon into every sg13g2_slgcp_1, the kit's clock-gate cell, which the RTL
@@ -172,9 +176,9 @@ module capon_lp_phases (
     return capon_lp_pkg::edges[path];
   endfunction
 
-  // The sign-off command's netlist runs read each cell as logic, with no instance of
-  // sg13g2_slgcp_1, so no monitor is bound there and rules 2 and 3 are not judged; the project's
-  // own netlist runs keep the kit's cells (make lp-gate-checks), and fail without monitors.
+  // A build whose cells are read as logic, with no instance of sg13g2_slgcp_1, binds no monitor,
+  // and rules 2 and 3 are then not judged; make lp-gate-checks fails a netlist run that judged no
+  // frame.
   bit no_cells_said = 1'b0;
 
   // rules 2 and 3 at the end of a whole frame
