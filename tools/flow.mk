@@ -120,3 +120,19 @@ rtl_equivalence = rm -rf $(4) && \
 	( cd $(4)/netlists && eqcheck --config job.yaml > log.txt 2>&1 ) \
 	|| { echo "equivalence: the netlist proof failed"; tail -20 $(4)/netlists/log.txt; exit 1; }; \
 	echo "netlists: $$(grep -m1 Verdict $(4)/netlists/log.txt)"
+
+# a mutant of the sign-off command's draw against the RTL it was drawn from, outputs alone compared
+# (registers free), for a survivor that no test of the locked bench can reach: each side is
+# synthesized, the mutant's RTL after one sed expression on one file
+#  $(call mutant_equivalence,RTL_FILES,DEFINES,SED_EXPRESSION,FILE,PROOF_DIR)
+mutant_equivalence = rm -rf $(5) && mkdir -p $(5)/mutant_rtl $(5)/proof/in && \
+	cp --parents $(1) $(5)/mutant_rtl/ && sed -i '$(3)' $(5)/mutant_rtl/$(4) && \
+	! cmp -s $(4) $(5)/mutant_rtl/$(4) && { diff $(4) $(5)/mutant_rtl/$(4) > $(5)/mutation.diff; true; } && \
+	$(call synthesize,$(5)/golden,$(1),$(2)) && \
+	$(call synthesize,$(5)/mutant,$(addprefix $(5)/mutant_rtl/,$(1)),$(2)) && \
+	cp $(5)/golden/synth.v $(5)/proof/in/golden.v && cp $(5)/mutant/synth.v $(5)/proof/in/mutant.v && \
+	printf '%s\n' "input_paths: [in/golden.v, in/mutant.v]" $(equiv_common) "mode: replace" "constants: {scan_en: 0}" \
+		"clock_gates: as_enables" > $(5)/proof/job.yaml && \
+	( cd $(5)/proof && eqcheck --config job.yaml > log.txt 2>&1 ) \
+	|| { echo "mutant equivalence: not proved"; grep -m1 Verdict $(5)/proof/log.txt; exit 1; }; \
+	echo "mutant equivalence: $$(grep -m1 Verdict $(5)/proof/log.txt)"
