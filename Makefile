@@ -198,7 +198,7 @@ $(HANDOFF)/%/capon.gds: $(DELIVERED_base).gds $(DELIVERED_eco).gds
 
 handoff: $(foreach revision,base eco,$(HANDOFF)/$(revision)/capon.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(revision)/capon_$(corner).lib))
 
-picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png runs/capon_change.png runs/capon143_routed.png
+picture: runs/capon_placed.png runs/capon_routed.png runs/capon_spares.png runs/capon_change.png runs/capon143_routed.png runs/capon_lp_routed.png
 
 # drawn large enough for the cells to show, then reduced
 runs/capon_placed.png: $(BUILD)/place.def scripts/picture.tcl
@@ -213,6 +213,11 @@ runs/capon_routed.png: $(BUILD)/final.def scripts/picture.tcl
 runs/capon143_routed.png: build/flow143/final.def scripts/picture.tcl
 	DEF=$< PNG=build/flow143/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/flow143/logs/picture_routed.log 2>&1
 	magick build/flow143/routed.png -resize 1200x -colors 32 $@
+
+# the low-power revision's base layout
+runs/capon_lp_routed.png: build/flow_lp/final.def scripts/picture.tcl
+	DEF=$< PNG=build/flow_lp/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > build/flow_lp/logs/picture_routed.log 2>&1
+	magick build/flow_lp/routed.png -resize 1200x -colors 32 $@
 
 # spare clusters over the SRAMs, from the base layout
 runs/capon_spares.png: $(BUILD)/final.def scripts/spare_map.py
@@ -398,3 +403,12 @@ LP_PROOF_DEFINES = $(call design_defines,design_lp.json) CAPON_LP_OPEN
 lp-rtl-equiv:
 	mkdir -p build/lp_rtl_equiv
 	$(call rtl_equivalence,$(call design_files,design.json),$(call design_defines,design.json),$(LP_PROOF_DEFINES),$(realpath build)/lp_rtl_equiv,"clock_gates: as_enables" "constants: {scan_en: 0}")
+
+# survivor 26 of capon-lp's mutant draw: the core reset's polarity inverted in chol_unit's engine gate
+# (rtl/chol_unit.sv, the gate's enable); no run of the locked bench reaches it, and the sign-off
+# command's own proof of it stops undecided, so this proves that it changes no output
+LP_MUTANT26 := s/(ld_valid | running | ~rst_n | HOLD_OPEN)/(ld_valid | running | rst_n | HOLD_OPEN)/
+.PHONY: lp-mutant-equiv
+lp-mutant-equiv:
+	mkdir -p build/lp_mutant
+	$(call mutant_equivalence,$(call design_files,design_lp.json),$(call design_defines,design_lp.json),$(LP_MUTANT26),rtl/chol_unit.sv,$(realpath build)/lp_mutant/26)

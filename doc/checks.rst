@@ -303,8 +303,8 @@ instead of the 56% target.
        extracted clocks: the capture clock's arrival at the read register less
        the SRAM clock's, both derated, with the common path's pessimism given
        back, from the worst read path, and that path's slack
-     - 0.55 ns for the covariance SRAMs, 0.35 ns for the steering SRAMs, and
-       no negative read slack
+     - 0.55 ns for the covariance SRAMs, 0.35 ns for the steering SRAMs (the
+       143 MHz grade), and no negative read slack
      - sram_leads.tcl, check_sram_leads.py
    * - ``utilization``
      - die and free core against the 130 MHz base layout of record; the
@@ -349,6 +349,82 @@ Each was seen to fail:
      - the grade's RTL with the late core-alive flag as the revised side
      - both RTL proofs pass and the netlist proof gives no answer, since the
        extra flop has no partner (exit 2), so the target fails
+
+Low-power revision
+------------------
+
+The low-power revision (``make GRADE=lp``) runs every own check of the grade on
+both its layouts (results in ``build/checks/flow_lp_final`` and
+``flow_lp_eco``), with one change and five checks more. The SRAM-lead check's
+bars of 0.55 and 0.35 ns are what the reads need at 7.0 ns; at 7.692 ns the
+same reads have 0.692 ns more, so for this revision the check holds each read
+to its own setup slack and reports the leads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - script
+   * - ``lp-checks``
+     - the revision's RTL with every run of the description and
+       tb/lp/capon_lp_checks.sv bound in: a monitor in each clock-gate cell,
+       a monitor at the top level's ports
+     - each new gate closed while the block is idle at its ports, open in each
+       frame (each lane's squarer gates 32 times a pixel of the lane), within
+       bounds from beats and the 2,000-cycle budget, open in a core reset
+     - the simulator
+   * - ``lp-gate-checks`` (``GRADE=lp``)
+     - the same checks on the synthesized and the base layout's netlists with
+       the kit's cells: the workload, a stream-error run, a reset sweep
+     - every run passes, and a frame is judged in each run that has frames
+     - the four-state simulator
+   * - ``lp-rtl-equiv``
+     - the revision's RTL with its power-only enables held open against
+       design.json's, in three chained proofs, the netlists register by
+       register with clock gates as enables and scan_en low
+     - equivalent
+     - the equivalence tool
+   * - ``lp-mutant-equiv``
+     - survivor 26 of capon-lp's mutant draw against the revision's RTL,
+       outputs alone
+     - equivalent (not reached: the search ran out at 765 s)
+     - the equivalence tool
+   * - ``slew_margin.tcl`` (a report, no make target)
+     - pins whose transition lies within a share of the limit, slow corner,
+       own extraction
+     - listed
+     - slew_margin.tcl
+
+They run beside the description's bench and not in it: the sign-off command's
+design check refuses a bench that reaches inside the design (``bind``), and
+failed capon-lp on it when the checks were among the bench files.
+
+Each was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - lp-checks (``make lp-checks-fault``)
+     - the revision with every power-only enable held open (CAPON_LP_OPEN)
+     - ``u_snap_in.u_pipe_gate`` open at 165.4 ns while the block is idle
+   * - lp-checks
+     - survivor 26's mutation (the reset term of chol_unit's engine gate
+       inverted)
+     - ``u_chol_unit.u_unit_gate.u_cell`` passed no edge in a core reset of
+       13 cycles, at 104 ns
+   * - lp-gate-checks
+     - trial A's synthesized netlist, without the load_unit and engine gates
+     - "no clock gate u_chol_unit.u_unit_gate.u_cell in the design"
+   * - lp-rtl-equiv
+     - the revision before two fixes: the squarer's gates on the free clock,
+       the snapshot buffer's reset loads
+     - the netlist proof found data differences at ``square`` and ``chan``
+       (exit 2), so the target failed
 
 Not covered
 -----------

@@ -403,3 +403,117 @@ Findings on release 1.1
      - the electrical check of capon143-eco in the release 1.2 run: worst
        0.671 ns against 0.75 ns, no net within 5% (runs/speed_grade.rst);
        the 1.1 revision's 7 ps stay, as a metal-only change leaves them
+
+Review of the release 1.3 plan
+------------------------------
+
+One reading of the plan for a low-power revision at 130 MHz, against the
+requirements, the RTL, the clock stage, the kit's Liberty, the locked bench and
+the release records, found four faults before the revision was built. Its
+energy and time figures were arithmetic, not runs; the split that followed is
+in runs/power_split.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - 18: gates enabled by the frame phase stop every AHB-Lite access outside
+       a frame: the core-alive flag never rises, steering writes never issue,
+       and the sequencer cannot wake on its own phase.
+     - high
+     - The core side of the handshake, the core-alive flag and the
+       sequencer stay on the free clock; steer_mem is not gated; every new
+       gate is enabled by its own unit's state, not the frame phase.
+     - the locked workload and ahb_errors runs on the revision's RTL (make
+       lp-checks) and on its netlists in the sign-off command's gate
+       simulation (capon-lp)
+   * - 19: unit gates over chol_unit and steer_mem would put the factor and
+       steering SRAMs behind them and take away their clock lead, for no
+       saving (an idle macro edge costs nothing).
+     - high
+     - No SRAM clock pin, wrapper input or read register is behind a new
+       gate: chol_unit's gate covers its engine alone, with the factor
+       memories, the lanes' read path, ld_ready and the hand-over on the free
+       clock, and steer_mem is unchanged.
+     - the own SRAM-lead and hold-cell checks and sign-off hold of both
+       revisions (runs/low_power.rst)
+   * - 20: phase gates and held operands have neither proof nor test, and a
+       mutant on such an enable survives.
+     - high
+     - Each change is sorted into one of three kinds (runs/low_power_trial.rst).
+       The gates that replace load enables are proved with make lp-rtl-equiv
+       (the revision with its power-only enables held open against
+       design.json's RTL, register by register, clock gates as enables). The
+       power-only enables have checks of their own in
+       tb/lp/capon_lp_checks.sv (closed while idle, open as the schedule
+       needs, open in reset), on the RTL and on the netlists with the kit's
+       cells. They run beside the description's bench, not in it: the
+       sign-off command's design check refuses a bench that binds into the
+       design.
+     - make lp-checks, make GRADE=lp lp-gate-checks, make lp-checks-fault
+       (fails on a gate open while idle), make lp-rtl-equiv (EQUIVALENT), the
+       mutant check of capon-lp
+   * - 21: SRAM accesses, leakage and the lanes' idle cycles have almost no
+       reach; the saving must come from clock and register power, and a
+       phase enable would keep load_unit and chol_unit clocked through all of
+       imaging.
+     - medium
+     - The split was read first; load_unit and chol_unit's engine are
+       enabled from their own busy state.
+     - runs/power_split.rst and the trials' split by unit
+       (runs/low_power_trial.rst)
+
+Findings on release 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - The kit's extra-rule DRC table has never ended on a delivered GDS.
+     - medium
+     - To run alone on the machine, at most four at once, on release 1.1's
+       changed revisions, release 1.2's revisions and the low-power
+       revisions.
+     - open: not run in this session, whose machine time went to the
+       low-power revision's trials and sign-off runs
+   * - The grade's base revision keeps 0.111 ns of transition margin on the
+       scan_en tree, since global route priced a 700 um net at 57% of its
+       routed capacitance.
+     - medium
+     - The low-power revision repairs scan_en's tree with its case analysis
+       lifted to half the limit on the global-route estimate, and its ECO
+       gives scan_en's nets a routed round of their own.
+     - the electrical check of capon-lp and capon-lp-eco, with the nets
+       within 10% of their limit listed in runs/low_power.rst
+   * - The grade's worst setup path carries 2.4 ns of hold delay cells.
+     - low
+     - They come from the shift mode's hold check of a D input across the
+       two domains (both test clocks in phase), which scan_en deselects; the
+       low-power revision's shift constraints make those checks false with
+       that reason (constraints/capon_lp_shift_holds.sdc).
+     - runs/low_power_trial.rst; the hold-cell check of the revision
+   * - runs/signoff.csv's capon143 rows came from trial run 9's layouts.
+     - low
+     - Rewritten from the released layouts in a run of their own.
+     - runs/low_power.rst, section on the record rows
+   * - The hand-off's SPEF sums change with the write date.
+     - low
+     - make handoff writes the SPEF header's date empty.
+     - the Makefile's SPEF rule, which fails if the header is not replaced
+   * - The nine mutant survivors have no killing test.
+     - low
+     - The sign-off command refuses a bench that reaches inside the design,
+       and the locked bench is the only bench of the description, so a test
+       can only add stimulus through a new top, which the locked bench does
+       not allow. Each survivor's reading and its verdict in the revision's
+       mutant check are in runs/low_power.rst.
+     - the mutant check of capon-lp

@@ -67,7 +67,13 @@ outline:
 	python3 scripts/check_area.py outline --def $(CHECK_DEF) --aspect-min 3.5 --aspect-max 4.5
 
 # each memory's lead over its own read registers at the slow corner, derated, on extracted clocks:
-# at 7.0 ns the covariance read needs 0.55 ns and the steering read 0.35 ns
+# at 7.0 ns the covariance read needs 0.55 ns and the steering read 0.35 ns; at 7.692 ns (the
+# low-power revision) the same reads have 0.692 ns more, so no lead is needed there and the bar is
+# each read's own setup slack
+SRAM_LEAD_MINIMUMS := --minimum RM_IHPSG13_2P_512x32=0.55 --minimum RM_IHPSG13_1P_512x64=0.35
+ifeq ($(GRADE),lp)
+SRAM_LEAD_MINIMUMS :=
+endif
 $(CHECK_DIR)/sram_leads.tsv: $(CHECK_DEF) scripts/sram_leads.tcl $(CLOCK_SDC_func) $(call spef_of,slow)
 	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CLOCK_SDC_func) CHECK_SPEF=$(call spef_of,slow) CHECK_TABLE=$@.part \
 		timeout $(CHECK_TIME_LIMIT) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_leads.tcl > $(CHECK_DIR)/sram_leads.log 2>&1 \
@@ -75,7 +81,7 @@ $(CHECK_DIR)/sram_leads.tsv: $(CHECK_DEF) scripts/sram_leads.tcl $(CLOCK_SDC_fun
 	mv $@.part $@
 
 sram-leads: $(CHECK_DIR)/sram_leads.tsv
-	python3 scripts/check_sram_leads.py $< --minimum RM_IHPSG13_2P_512x32=0.55 --minimum RM_IHPSG13_1P_512x64=0.35
+	python3 scripts/check_sram_leads.py $< $(SRAM_LEAD_MINIMUMS)
 
 # scan shift through every chain of the netlist, in the order that the layout stitched
 $(CHECK_DIR)/scan/chains.txt: $(CHECK_DEF) scripts/scan_chains.py

@@ -380,6 +380,56 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.14
+   * - `Power split <power_split.rst>`_ of release 1.1's changed base, by phase
+     - release 1.1's
+     - sign-off power only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3.10 (117.02 mW)
+   * - `Low-power trials <low_power_trial.rst>`_ 0, A, B (design.json's RTL, then the gates)
+     - 170,618 to 172,183 (synthesis estimate)
+     - route, power
+     - +0.306, +0.394, +0.193
+     - 0
+     - +0.139, +0.142, +0.105
+     - 0
+     - 0
+     - 3.09, 3.11, 3.12 (117.61, 99.90, 94.10 mW)
+   * - `Low-power trial <low_power_trial.rst>`_ C (flow-only shift exception), sign-off stopped
+     - 170,618
+     - sign-off to gate simulation
+     - +0.385 (flow)
+     - 0
+     - shift hold -0.779
+     - 0
+     - 0
+     - 3.10
+   * - `Low-power revision <low_power.rst>`_, base (trial E), sign-off
+     - 170,618 (sign-off's count)
+     - sign-off
+     - +0.349
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 3.10 (92.40 mW)
+   * - `Low-power revision <low_power.rst>`_, ECO, sign-off
+     - 170,618 (sign-off's count)
+     - sign-off
+     - +0.349
+     - 0
+     - +0.079 (60 ps)
+     - 0
+     - 0
+     - 3.10 (92.40 mW)
+
+The low-power revision's routed base layout (``build/flow_lp``, the run of
+runs/low_power.rst):
+
+.. image:: capon_lp_routed.png
 
 The routed base layout of record of release 1.1, drawn in the release build
 (the changed base revision differs from it only in the window of

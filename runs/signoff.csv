@@ -56,6 +56,21 @@ capon-eco-change,setup_slack_ns,0.374388
 capon-eco-change,synth_cells,172169
 capon-eco-change,timed_endpoints,86259
 capon-eco-change,wire_length_um,9.37292e+06
+capon-lp-eco,bench_gate_cycles,5848
+capon-lp-eco,cell_area_um2,3.09958e+06
+capon-lp-eco,core_area_um2,6.43604e+06
+capon-lp-eco,die_area_um2,6.48561e+06
+capon-lp-eco,eco_changed_pct,0.0476351
+capon-lp-eco,excepted_endpoints,3979
+capon-lp-eco,exceptions,20
+capon-lp-eco,hold_slack_ns,0.078575
+capon-lp-eco,max_delays_ns,7.692
+capon-lp-eco,period_ns,7.692
+capon-lp-eco,power_mw,92.4022
+capon-lp-eco,setup_slack_ns,0.348598
+capon-lp-eco,synth_cells,170618
+capon-lp-eco,timed_endpoints,86301
+capon-lp-eco,wire_length_um,9.24535e+06
 capon143,bench_gate_cycles,5848
 capon143,cell_area_um2,3.13036e+06
 capon143,core_area_um2,6.43604e+06

@@ -1,0 +1,272 @@
+Low-power revision: closure and sign-off
+========================================
+
+Release 1.3's low-power revision of the 130 MHz block, built from commit
+593c6b8's files plus the later flow and check changes of this record's commit
+(the RTL, constraints and settings that built the layout did not change after
+593c6b8). Build folder ``build/flow_lp``, ``make GRADE=lp`` at 8 threads:
+synthesis to the ECO revision's GDS took 8 minutes (22:58 to 23:06). Its
+layout is byte for byte trial E of runs/low_power_trial.rst (global-route and
+routed DEF compared with cmp), which was built from the same content with its
+settings given on the command line.
+
+Sign-off runs of this record, each alone on the machine but for the project's
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+   * - capon-lp (base)
+     - ``signoff run signoff/capon_lp.toml``, 38 min
+     - SIGNOFF FAIL: 29 passed; mutants (25 of 30 against 26) and record (no
+       row yet) failed
+   * - capon-lp-eco (ECO)
+     - ``signoff run signoff/capon_lp_eco.toml --record``, 40 min
+     - SIGNOFF FAIL: 30 passed, the two planted faults caught; mutants (25 of
+       30 against 26) failed; its rows were written to runs/signoff.csv
+
+Both revisions meet every limit and goal of the specification and of the
+revision's power budget, the power goal of at most 100 mW included (92.40 mW),
+but the mutant check's first bar, which both miss by one mutant (survivor 26,
+below). That item stands open in signoff/pending for both configurations, so
+the next run of either reads SIGNOFF OPEN, not PASS. capon-lp's rows were
+written afterwards by a run of its own (``--only
+bench,size,placement,routing,power,sdc,slack,exceptions,constrained
+--record``).
+
+Closure by stage
+----------------
+
+``make GRADE=lp stage-figures`` reads each stage's database as it stands
+(global-route estimates up to global route, the flow's extraction after
+routing; the power column is the flow's vectorless estimate, not the
+workload's). Workload power and the last two rows come from the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - worst transition (ns, limit)
+     - hold cells (um2)
+     - cell area (um2)
+     - workload power (mW)
+   * - place
+     - +0.323 / 0
+     - -0.704
+     - 1.478 (1.2)
+     - 294
+     - 2,938,580
+     -
+   * - cts
+     - +0.294 / 0
+     - +0.100
+     - 0.314 (0.595, SRAM pin)
+     - 7,633
+     - 3,048,027
+     -
+   * - global route
+     - +0.337 / 0
+     - +0.098
+     - 0.248 (0.595, SRAM pin)
+     - 10,055
+     - 3,071,805
+     -
+   * - route
+     - +0.376 / 0
+     - +0.134
+     - 0.291 (0.595, SRAM pin)
+     - 37,611
+     - 3,099,240
+     -
+   * - ECO (60 ps hold uncertainty)
+     - +0.375 / 0
+     - +0.114
+     - 0.597 (0.75)
+     - 37,611 (hold* cells; the ECO's own cells are not named hold)
+     - 3,099,578
+     -
+   * - sign-off, base
+     - +0.3491 / 0
+     - +0.0986
+     - 0.968 (1.2), scan_en at an SCE pin
+     - 37,611, 1.214% (own check)
+     - 3,099,240
+     - 92.400
+   * - sign-off, ECO
+     - +0.3486 / 0
+     - +0.0786 (60 ps)
+     - 0.709 (0.75), ``_156941_/A``
+     - own check 1.214%
+     - 3,099,578
+     - 92.402
+
+Utilization, with its basis stated: 56.31% of the free core at synthesis
+(2,423,576 um2) and 72.00% placed (3,099,240 um2), both on the outline of
+record (free core 4,304,340 um2); the sign-off command's own figure is 78.41%
+of the core with the macros counted. Cell area is under release 1.1's 3.10 mm2
+(3,099,830 um2 in its record) by 590 um2 (base) and 252 um2 (ECO). The ECO
+changed 36 cells added, 37 resized and 30 moved (eco_changed_pct 0.048%).
+
+Sign-off's setup WNS is the flow's +0.376 ns less 27 ps; its hold WNS the
+flow's +0.134 ns less 35 ps.
+
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ns)
+     - path
+   * - setup, func, slow
+     - +0.3491
+     - covariance SRAM ``g_acc[1].u_acc_lane.u_im_mem.u_macro`` to its read
+       register ``rd_data[3]`` (the SRAM read)
+   * - setup, func, slow, between registers
+     - +0.3866
+     - ``g_lane[2].u_solve_lane.b1_sum[1]`` to ``prod_sum[48]``
+   * - hold, func, fast (base)
+     - +0.0986
+     - ``g_lane[2].u_solve_lane.flags3[2]`` to ``v3``
+   * - hold, func, fast (ECO, 60 ps)
+     - +0.0786
+     - the same path
+   * - removal, fast
+     - +0.198
+     - ``hresetn`` to ``u_ahb_bridge.ahb_hresp``
+
+The held AHB request (``u_ahb_bridge.hs_*`` to ``u_csr.stv_wdata``), the 143
+MHz grade's worst setup path, is no longer among the worst: with the shift
+mode's cross-domain D-input hold checks false (runs/low_power_trial.rst), its
+delay cells are gone.
+
+Own checks
+----------
+
+``make GRADE=lp own-checks`` on both layouts, extracted: hold cells 1.214% of
+cell area (under 2%); utilization as above; die and free core equal to the
+outline of record, aspect 4.378; scan shift through the eight chains passes
+(SCAN PASS, both netlists); clock slew at every tree pin at most 0.338 ns
+(0.75 ns), 0 pins over; skew of clk 0.363 ns slow, 0.201 typical, 0.113 fast,
+of hclk 0.017 ns (limit 0.9 ns); SRAM leads 0.44 to 0.90 ns with every read
+meeting setup (+0.339 ns at least). The lead check's bars of 0.55 ns
+(covariance) and 0.35 ns (steering) are what the 7.0 ns reads need; at
+7.692 ns the same reads have 0.692 ns more, so for this revision the bar is
+each read's own setup slack, which passes. The first run with the 7.0 ns
+bars marked three covariance SRAMs short (0.44, 0.44 and 0.54 ns).
+
+ECO: ``make GRADE=lp eco-frozen eco-equiv eco-targets`` passed (14 SRAMs in
+place, ECO netlist equivalent to the base's with scan_en low, the ECO
+constraints at 60 ps and 0.75 ns in both modes); the sign-off command's faults
+check saw the target check fail on both planted files.
+
+Clock-gate checks: ``make GRADE=lp lp-gate-checks`` passed the workload, a
+stream-error run and a reset sweep on the synthesized and the base layout's
+netlists with the kit's cells, every frame judged by the gate rules.
+
+Transition margin (item of release 1.2: no data net within 5%)
+---------------------------------------------------------------
+
+At sign-off the base revision's worst data transition is 0.968 ns against
+1.2 ns (19% margin), at an SCE pin of scan_en's tree; no pin lies within 10%
+of the limit (``scripts/slew_margin.tcl`` on the base layout, slow corner, own
+extraction: 0 pins over 1.08 ns). The ECO revision's worst is 0.709 ns against
+0.75 ns at ``_156941_/A`` (5.5% margin), so no data net lies within 5% at
+sign-off. The same script with the ECO constraints finds 109 pins over 0.675 ns
+(within 10%) on the project's own extraction, which reads about 4% higher than
+the sign-off command's on these nets (0.74 ns at ``_156941_/A``); they are
+ordinary data nets that the ECO's repair took to its 0.75 ns limit, not
+scan_en. The list is in ``build/checks/flow_lp_eco/slew_margin_func.log``;
+its first rows:
+
+.. code-block:: text
+
+   _156941_/A          0.74    rebuffer27587/X   0.74
+   _198111_/A          0.70    rebuffer27593/X   0.70
+   _197775_/A          0.70    rebuffer56011/A   0.70
+   load_slew54633/A    0.70    _250459_/B1       0.70
+
+scan_en's tree is repaired at global route with its case analysis lifted, to
+half the 1.2 ns limit on the estimate, and the ECO gives its nets a routed
+round of their own; the base revision's worst scan_en pin is the 0.968 ns
+above, so the estimate still reads these nets low. A tree sized on routed
+parasitics in the base revision is open.
+
+Mutant survivors
+----------------
+
+capon-lp's mutant check (the same draw in both configurations): 25 of 30 (at
+least 26) and 16 of 20 in control (at least 14). Survivors, with the readings
+of release 1.0 where the mutant is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - verdict in the revision's check, and why no test
+   * - 0
+     - lane 5's output gate taken from the other bank
+     - survived; both banks hold the same gate when lane 5's result is taken
+   * - 1
+     - steering address register loaded on register accesses too
+     - survived; the address reaches a memory only during a steering access,
+       which loads it first
+   * - 13
+     - a steering SRAM's read enable held high in core reset
+     - survived; it moves a memory pin only while the memory is idle
+   * - 23 (24 in release 1.0's numbering)
+     - FRAMES read arm never matches
+     - survived; shows only once FRAMES reaches 256, about 125 times the
+       workload run
+   * - 26 (new)
+     - the core reset inverted in chol_unit's engine gate
+     - survived; it changes only which cycles clock engine registers that no
+       output reads (the gate closed in reset, open in every cycle after it).
+       The sign-off command's proof of it stopped at its 20 s limit, which
+       ``patience`` does not raise (a run with patience 16 gave the same), and
+       ``make lp-mutant-equiv`` (the mutant against the revision's RTL,
+       outputs alone compared) ended without an answer after 765 s. The
+       project's own gate checks kill it: ``make lp-checks`` on the mutated
+       RTL fails at 104 ns ("u_chol_unit.u_unit_gate.u_cell passed no edge
+       in a core reset of 13 cycles").
+   * - 96
+     - lane 3's slot-zero strobe inverted
+     - survived; descriptors written a cycle late or again with the same
+       values
+   * - 97
+     - the reciprocal square root's output register loaded every cycle
+     - survived; the column order reads the result before it changes
+   * - 104 (105)
+     - the load unit's gate register loaded every cycle
+     - survived; its input changes only together with the load start
+   * - 108 (109)
+     - the load unit's read-out compare forced true
+     - survived; a rewind needs the factorization unit to refuse data during a
+       load stream, which the sequencer never asks
+
+Release 1.0's survivor 98 (a lane 5 slot-bus flag without reset) is not in
+this draw. No killing test can be written for any of them while the bench is
+locked: the description's bench is the locked ``capon_tb`` alone, a new bench
+file can add no stimulus to it, and the sign-off command refuses a bench that
+reaches inside the design. Each of the nine changes nothing at the ports in
+the locked stimulus.
+
+What failed or went unchecked
+-----------------------------
+
+* The mutant check's first bar: 25 of 30 against 26 on both configurations
+  (survivor 26); open in signoff/pending.
+* Run C (trial C's layout) was stopped by the kernel for memory after 1,499 s,
+  while trial E's flow and an ECO ran beside it; its figures up to the gate
+  simulation are in runs/low_power_trial.rst. The later runs ran alone.
+* The kit's extra-rule DRC table was not run on any GDS in this session.
+* The factorization unit test's ``chol_seed2`` run fails on the revision (see
+  runs/low_power_trial.rst).
+* The split by phase of the revision at sign-off: see below.
