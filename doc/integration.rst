@@ -254,3 +254,54 @@ has a clock gate of its own, enabled as its lane's, which the clock stage
 moves up the tree, so the SRAM leads its own read registers by 0.91 to 1.20 ns
 at the slow corner (release 1.2 run, both revisions). The block's clock insertion delay, which the timing views
 carry, is that of its registers.
+
+Release 1.3: the low-power revision (open)
+------------------------------------------
+
+The low-power revision is the 130 MHz block with clock gates on the units that
+wait (runs/low_power_trial.rst), the same function, error interrupt included,
+the same period, port budgets and cycle behaviour at every port (5,848 cycles
+a gate), and the same outline (5328.48 x 1217.16 um), SRAM places and pins,
+each on the layer and at the place of release 1.1's base layout, so that it
+takes release 1.1's slot and pin map in the SoC unchanged. The sign-off command
+compares its ports, pins, pin order and outline with release 1.1's base layout
+of record. Both revisions, the base and the ECO revision, are built and signed
+off but for one open item (runs/low_power.rst); ``make GRADE=lp handoff``
+writes their views to ``build/handoff_lp`` and has not been run for a release.
+
+Power on the locked workload, typical corner, functional mode (runs of
+runs/low_power.rst; release 1.1's changed base revision in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase of the workload
+     - window
+     - power
+     - energy
+   * - bring-up and steering load (the block idle but for AHB-Lite)
+     - 0 to 690.4 us
+     - 21.85 mW (48.82)
+     - 15.1 uJ (33.7)
+   * - accumulation
+     - 690.4 to 757.9 us
+     - 117.02 mW (139.67)
+     - 7.9 uJ (9.4)
+   * - loading, factorization and imaging of 16 gates
+     - 757.9 us to the end (1,495.2 us)
+     - 161.87 mW (187.91)
+     - 119.3 uJ (138.5)
+   * - whole run
+     - 1,495.2 us
+     - 92.40 mW (117.02)
+     - 138.2 uJ (175.0)
+
+Idle power, the block waiting for a frame with its clocks running, is about
+21.9 mW (the bring-up phase, whose AHB-Lite traffic adds little): the free
+clock tree and the registers that stay on it, the steering SRAMs' wrapper
+registers (4.6 mW) among them. A frame costs about 127 uJ.
+
+The supply feed is that of release 1.1 (see "Supply feed"): the TopMetal2
+strap ends on the west and east edges, with the TopMetal1 ends on the north and
+south edges as sign-off takes them; at 92.4 mW the static drop is 0.856% of
+the supply (capon-lp and capon-lp-eco).

@@ -198,6 +198,119 @@ round of their own; the base revision's worst scan_en pin is the 0.968 ns
 above, so the estimate still reads these nets low. A tree sized on routed
 parasitics in the base revision is open.
 
+The split at sign-off
+---------------------
+
+``make power-split`` on the revision's base layout: the whole run from
+capon-lp's own configuration (92.40 mW, equal to its sign-off run), bring-up
+too (its window starts at 0, as the locked limits pin), accumulation and
+imaging from ``signoff/capon_lp_power_split.toml``, which is capon-lp without
+its power goal, since the locked limits pin capon-lp's power run to the whole
+workload. Beside each figure, release 1.1's changed base revision
+(runs/power_split.rst), in mW averaged over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole run
+     - bring-up
+     - accumulation
+     - imaging
+   * - power_mw
+     - 92.40 (117.02)
+     - 21.85 (48.82)
+     - 117.02 (139.67)
+     - 161.87 (187.91)
+   * - energy (uJ)
+     - 138.16 (174.97)
+     - 15.09 (33.71)
+     - 7.90 (9.43)
+     - 119.34 (138.54)
+   * - internal / switching / leakage
+     - 63.28 / 29.07 / 0.04
+     - 17.04 / 4.77 / 0.04
+     - 98.39 / 18.59 / 0.04
+     - 109.03 / 52.79 / 0.04
+   * - clock
+     - 18.19 (24.47)
+     - 9.10 (16.37)
+     - 14.35 (19.90)
+     - 27.05 (32.48)
+   * - sequential
+     - 47.43 (63.38)
+     - 12.09 (31.86)
+     - 26.37 (42.72)
+     - 80.46 (96.23)
+   * - combinational
+     - 25.57 (27.95)
+     - 0.54 (0.48)
+     - 12.66 (13.39)
+     - 50.15 (54.98)
+   * - macro
+     - 1.21 (1.21)
+     - 0.11 (0.11)
+     - 63.64 (63.65)
+     - 4.21 (4.21)
+
+.. list-table:: By unit (release 1.1's in brackets)
+   :header-rows: 1
+
+   * - unit
+     - whole run
+     - bring-up
+     - accumulation
+     - imaging
+   * - solve_lane, six lanes
+     - 60.35 (67.71)
+     - 2.41 (8.82)
+     - 2.41 (8.85)
+     - 116.75 (126.04)
+   * - clock tree buffers
+     - 17.79 (24.15)
+     - 8.81 (16.10)
+     - 14.02 (19.62)
+     - 26.54 (32.09)
+   * - steer_mem
+     - 4.52 (4.53)
+     - 4.64 (4.64)
+     - 4.90 (4.90)
+     - 5.26 (5.29)
+   * - chol_unit's factor memories and wrappers
+     - 2.35 (2.45)
+     - 1.22 (1.27)
+     - 1.22 (1.28)
+     - 5.54 (5.68)
+   * - chol_unit's engine
+     - 1.51 (4.14)
+     - 0.21 (3.84)
+     - 0.20 (3.84)
+     - 2.84 (4.90)
+   * - snap_in
+     - 1.23 (6.87)
+     - 1.00 (7.47)
+     - 12.23 (15.49)
+     - 0.47 (7.19)
+   * - load_unit and rsqrt_unit
+     - 0.24 (2.85)
+     - 0.00 (3.17)
+     - 0.34 (3.84)
+     - 0.46 (2.83)
+   * - acc_lane, four lanes
+     - 0.87 (0.89)
+     - 0.08 (0.08)
+     - 76.75 (77.06)
+     - 0.27 (0.27)
+   * - frame_seq, csr, ahb_bridge, pix_out, spares, ports, reset_ctrl
+     - 3.53 (3.43)
+     - 3.48 (3.40)
+     - 4.93 (4.78)
+     - 3.75 (3.61)
+
+The idle half of the run now draws 21.9 mW, of which steer_mem (its SRAM
+wrappers, on the free clock by finding 19) 4.6 mW and the free tree 8.8 mW.
+Imaging keeps most of its power: the lanes' datapath at work.
+
 Mutant survivors
 ----------------
 
@@ -269,4 +382,3 @@ What failed or went unchecked
 * The kit's extra-rule DRC table was not run on any GDS in this session.
 * The factorization unit test's ``chol_seed2`` run fails on the revision (see
   runs/low_power_trial.rst).
-* The split by phase of the revision at sign-off: see below.
