@@ -31,8 +31,12 @@ own checks:
 Both revisions meet every limit and goal of the specification and of the
 revision's power budget, the power goal of at most 100 mW included (92.40 mW),
 but the mutant check's first bar, which both miss by one mutant (survivor 26,
-below). That item stands open in signoff/pending for both configurations, so
-the next run of either reads SIGNOFF OPEN, not PASS. capon-lp's rows were
+below). That item stands open in signoff/pending for both configurations: a
+run of the mutant check alone afterwards (``--only mutants,record``, 260 s)
+marked it OPEN with the pending row's reason (its record item had no figure to
+compare in a run that narrow). A whole run of either configuration, not made
+after the rows were written, would read SIGNOFF OPEN, not PASS, if nothing
+else changed. capon-lp's rows were
 written afterwards by a run of its own (``--only
 bench,size,placement,routing,power,sdc,slack,exceptions,constrained
 --record``).
@@ -370,6 +374,24 @@ locked: the description's bench is the locked ``capon_tb`` alone, a new bench
 file can add no stimulus to it, and the sign-off command refuses a bench that
 reaches inside the design. Each of the nine changes nothing at the ports in
 the locked stimulus.
+
+Record rows and hand-off
+------------------------
+
+capon-lp-eco's rows were written by its sign-off run, capon-lp's by a run of
+its own (``--only bench,size,placement,routing,power,sdc,slack,exceptions,
+constrained --record``, its figures equal to the full run's). The 143 MHz
+grade's rows, which came from trial run 9's layouts (setup +0.027 ns), were
+rewritten from the released layouts of release 1.2's release build
+(``-D grade=`` that build's ``build/flow143``) in runs of their own with the
+same groups (and frozen and goals for capon143-eco, for eco_changed_pct): setup
++0.0876 ns, hold +0.1024 ns (base), power 127.37 mW, cell area 3,139,900 um2.
+
+``make GRADE=lp handoff`` wrote both revisions' views to ``build/handoff_lp``
+in the working build; their sums are in runs/handoff_lp_working.sha256. The
+SPEF headers carry an empty write date (``*DATE ""``), which the Makefile's
+SPEF rule writes and checks, so that the sums repeat across builds; that
+repeat has not been seen yet, since only one build has written them.
 
 What failed or went unchecked
 -----------------------------
