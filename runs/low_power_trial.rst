@@ -153,13 +153,29 @@ Trials
      - 39,768, 1.275%
      - 3,119,393
    * - C
-     - ``build/flow_lp``
+     - ``build/flow_lpC``
      - B with the squarer's gates behind the lane's gate, and the layout's
-       shift mode without hold checks on D inputs
-     - see runs/low_power.rst
+       shift mode without hold checks on D inputs (a flow-only file)
+     - power check passed; the run was stopped for memory before its report
+       was written
      - +0.385 / +0.135
      - 37,674, 1.216%
      - 3,099,322
+   * - D
+     - ``build/flow_lpD`` (removed)
+     - C with downsizing at global route
+     - not run (layout equal to C's)
+     - +0.385 / +0.135
+     - 37,720, 1.217%
+     - 3,099,391
+   * - E
+     - ``build/flow_lp``
+     - C with the cross-domain D-input hold checks false in the shift
+       constraints that flow and sign-off both read
+     - 92.40
+     - +0.376 / +0.134
+     - 37,611, 1.214%
+     - 3,099,240
 
 Power by unit, whole run (``scripts/power_split.py``):
 
@@ -207,8 +223,10 @@ Reading: snap_in's three gates took 5.6 mW off the unit and the lanes' gates
 6.7 mW, and the tree below the new gates 5.4 mW; the load and engine gates
 then 4.6 mW more and 0.7 mW of tree. Trial A's new gates cost 12,600 um2 of hold
 cells (clock arrivals behind the gates differ from the free tree's); trial B's
-enables from the engine's state took 0.2 ns of setup slack. Every change
-pays its way: none came out.
+enables from the engine's state took 0.2 ns of setup slack. Trial E's
+squarer gates behind the lane's gate and its shift exceptions took 1.7 mW more
+and 2,157 um2 of hold cells off trial B. Every change pays its way: none came
+out.
 
 The hold cells of the 143 MHz grade's worst setup path
 ------------------------------------------------------
