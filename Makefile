@@ -359,7 +359,8 @@ reset-bound-fault:
 # the low-power revision's clock-gate checks: on its RTL with every run of the description (make
 # lp-checks), and on the netlists of its synthesis and its base layout with the workload, a run of
 # frames with a stream error and a reset sweep (make GRADE=lp lp-gate-checks); lp-checks-fault holds
-# every power-only enable open (CAPON_LP_OPEN) and must fail on a gate that opens while the block is idle
+# every power-only enable open (CAPON_LP_OPEN) and must fail on a gate rule: a gate open while the block is
+# idle, or (snap_in's reset loads, which CAPON_LP_OPEN leaves out) a gate closed in a core reset
 LP_GATE_DIR := build/lp_gate
 # the sign-off command's design check refuses a bench that reaches inside the design, as these
 # checks' bind statements do, so they run beside the description's bench, from a copy of the
@@ -388,8 +389,8 @@ lp-gate-checks: $(BUILD)/synth.v $(BUILD)/final_netlist.v $(LP_CHECKS_DESIGN)
 lp-checks-fault: $(LP_CHECKS_DESIGN)
 	@if $(MAKE) -f tools/sim.mk bench SIM_DESIGN=$(LP_CHECKS_DESIGN) SIM_ADD_DEFINES=CAPON_LP_OPEN SIM_OUT=$(LP_GATE_DIR)/open; then \
 	  echo "lp-checks-fault: the revision with its power-only enables held open passed"; exit 1; \
-	elif grep -q "lp gate .* open at .* while the block is idle" $(LP_GATE_DIR)/open/run.test=workload.log; then \
-	  echo "lp-checks-fault: failed as it must, on a gate open while the block is idle"; \
+	elif grep -q "lp gate .* open at .* while the block is idle\|passed no edge in a core reset" $(LP_GATE_DIR)/open/run.test=workload.log; then \
+	  echo "lp-checks-fault: failed as it must, on a gate rule"; \
 	else \
 	  echo "lp-checks-fault: failed, but not on a gate"; exit 1; \
 	fi

@@ -411,7 +411,9 @@ Each was seen to fail:
      - result
    * - lp-checks (``make lp-checks-fault``)
      - the revision with every power-only enable held open (CAPON_LP_OPEN)
-     - ``u_snap_in.u_pipe_gate`` open at 165.4 ns while the block is idle
+     - ``u_snap_in.u_chan_gate`` passed no edge in the 13-cycle core reset,
+       at 104 ns (before snap_in's reset loads were left out under
+       CAPON_LP_OPEN: ``u_snap_in.u_pipe_gate`` open at 165.4 ns while idle)
    * - lp-checks
      - survivor 26's mutation (the reset term of chol_unit's engine gate
        inverted)

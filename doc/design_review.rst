@@ -455,7 +455,7 @@ in runs/power_split.rst.
        sign-off command's design check refuses a bench that binds into the
        design.
      - make lp-checks, make GRADE=lp lp-gate-checks, make lp-checks-fault
-       (fails on a gate open while idle), make lp-rtl-equiv (EQUIVALENT), the
+       (fails on a gate rule), make lp-rtl-equiv (EQUIVALENT), the
        mutant check of capon-lp
    * - 21: SRAM accesses, leakage and the lanes' idle cycles have almost no
        reach; the saving must come from clock and register power, and a

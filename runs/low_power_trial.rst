@@ -97,8 +97,12 @@ Checks of the changes
   reset. All nine locked runs pass on the RTL with these checks, ``FIGURE
   gate_cycles 5848``, 27.4 s of CPU for the nine runs.
 * ``make lp-checks-fault`` builds the RTL with the power-only enables held open
-  and must fail: it fails on ``u_snap_in.u_pipe_gate`` open at 165.4 ns while
-  the block is idle.
+  and must fail on a gate rule. Before snap_in's reset loads were left out
+  under ``CAPON_LP_OPEN`` it failed on ``u_snap_in.u_pipe_gate`` open at
+  165.4 ns while the block was idle; since then it fails at 104 ns on
+  ``u_snap_in.u_chan_gate``, which passed no edge in the 13-cycle core reset
+  (the CI run of this record's commit first failed the target, which still
+  looked for the first message alone).
 * On netlists: the sign-off command's netlist runs read each cell as logic with
   no cell instance, so the monitors are not bound there and the frame rules
   are not judged (the bench prints so). ``make GRADE=lp lp-gate-checks`` runs
