@@ -186,7 +186,9 @@ held through the wait states, as AHB-Lite requires.
 
 Every access is carried to the core domain by a four-phase request and
 acknowledge handshake, so its duration depends on the phase between the two
-clocks. The table gives the wait states seen on the bus.
+clocks. The table gives the wait states seen on the bus over every phase of
+the two clocks. An access directly follows the previous one when its address
+phase is in the last cycle of the previous access's data phase.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +197,20 @@ clocks. The table gives the wait states seen on the bus.
      - wait states
    * - register read or write
      - 4 to 5
-   * - register access that directly follows another access
+   * - register access that directly follows a register access
      - 4 to 6
+   * - register access that directly follows a steering access, or comes one
+       idle cycle after it
+     - 4 to 7
    * - steering memory read or write, while imaging or not
      - at most 64
-   * - first access after hresetn rises
+   * - access whose address phase is at the first hclk edge after hresetn rises
      - 1 more than the above
 
 A read returns its data on ahb_hrdata in the last cycle of the data phase.
 ahb_hrdata keeps the value of the last read until the next one and is 0 after
-a fabric reset. ahb_hresp is low in every cycle except those of an ERROR
-response.
+a fabric reset. A read that gets ERROR leaves ahb_hrdata unchanged. ahb_hresp
+is low in every cycle except those of an ERROR response.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -233,16 +238,20 @@ resets below.
      - 1
    * - register offset 0x20 to 0xFC
      - core
-     - 5 to 7
+     - 5 to 7, or 5 to 8 after a steering access as above
    * - write of 0 to PULSES bits 7:0 or to LOAD bits 15:0
      - core
-     - 5 to 7
+     - 5 to 7, or 5 to 8 after a steering access as above
    * - core in reset when the transfer is taken
      - bridge
      - 2
    * - core entering reset before it has performed the access
      - bridge
      - ends within 5 hclk cycles of rst_n falling
+
+A case decided in the core takes one wait state more than the same register
+access with OKAY. A bad size or address gets the bridge's ERROR with 1 wait
+state, also while the core is in reset.
 
 Registers
 ---------
@@ -275,7 +284,9 @@ a read-only bit, is ignored and gets OKAY.
      - RO, W1C
      - 0
      - 0 BUSY (RO), 1 PROCESS (RO, process phase), 2 DONE (W1C),
-       3 STREAM_ERR (W1C), 4 CLAMP (W1C), 5 ZERO (W1C), 6 ZERO_NORM (W1C)
+       3 STREAM_ERR (W1C), 4 CLAMP (W1C, a gate had a pivot clamped to the
+       load floor), 5 ZERO (W1C, a gate was all zero or had no snapshot),
+       6 ZERO_NORM (W1C, a pixel's squared norm was 0)
    * - 0x0C
      - WIN_START
      - RW
@@ -295,7 +306,8 @@ a read-only bit, is ignored and gets OKAY.
      - GATE_FLAGS
      - RO
      - 0
-     - 15:0 gate flag of each window gate of the last processed frame
+     - 15:0 gate flag of each window gate of the last completed frame,
+       written when that frame ends
    * - 0x1C
      - FRAMES
      - RO
@@ -305,12 +317,12 @@ a read-only bit, is ignored and gets OKAY.
 Other offsets in 0x0000 to 0x00FF get ERROR. A write takes effect in the core
 before its OKAY response, so a read that follows returns the new value.
 
-A write of 1 to CTRL.START starts a frame if STATUS.BUSY is clear and is
-ignored while a frame runs. The same write also sets CONT, IRQ_EN and
-ERR_IRQ_EN, so START is written together with the values intended for all
-three. With CONT set, the next frame starts as soon as a frame
-is done, and clearing CONT lets the running frame finish and starts no
-other. IRQ_EN and ERR_IRQ_EN take effect at once.
+A write of 1 to CTRL.START starts a frame if STATUS.BUSY is clear. The same
+write also sets CONT, IRQ_EN and ERR_IRQ_EN, so START is written together with
+the values intended for all three. While a frame runs, only START is ignored,
+and CONT, IRQ_EN and ERR_IRQ_EN are written. With CONT set, the next frame
+starts as soon as a frame is done, and clearing CONT lets the running frame
+finish and starts no other. IRQ_EN and ERR_IRQ_EN take effect at once.
 
 WIN_START, PULSES and LOAD are read by the core when a frame starts. A write
 while a frame runs is visible on a read at once and applies from the next
@@ -320,7 +332,11 @@ near the end of a frame applies to the next frame or to the one after it.
 
 The sticky STATUS bits are set by their events in the core and cleared by
 writing 1 to them. An event in the same core cycle as the clearing write
-leaves its bit set.
+leaves its bit set. STREAM_ERR is set one clk cycle after the clk edge that
+accepts the snap_sop beat that causes the error.
+
+PROCESS is set when the last snapshot's sums are written, at most 65 clk
+cycles after the beat that ends the accumulate phase.
 
 Interrupt
 ~~~~~~~~~
@@ -331,7 +347,7 @@ a snapshot-stream error without polling STATUS. The interrupt source is one
 register in the core. It is synchronized into hclk and registered, so irq
 follows a change of any of the four bits within 4 hclk cycles of the OKAY of
 the write that makes it. When an event sets a bit, the bound runs from the
-frame's end for DONE, and for STREAM_ERR from the clk edge at which the
+clk edge that sets DONE, and for STREAM_ERR from the clk edge at which the
 snap_sop beat that causes the error is accepted.
 
 irq is low during a fabric reset and for 3 hclk cycles after it. The fabric
@@ -495,7 +511,7 @@ Concurrent requests
      - WIN_START, PULSES and LOAD apply from the next frame, CONT at the end of
        the running frame, IRQ_EN and ERR_IRQ_EN at once
    * - write of 1 to START while STATUS.BUSY is set
-     - ignored
+     - START is ignored, and CONT, IRQ_EN and ERR_IRQ_EN are written
    * - write of 1 to a sticky STATUS bit and its event in the same cycle
      - the bit stays set
    * - read of FRAMES or STATUS while a frame ends

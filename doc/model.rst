@@ -220,12 +220,20 @@ the specification derives.
 
 No saturation and no clamp occurred in the 100 gates of the widths check.
 
-The double-precision comparison uses 6 gates for each row, each of unit
-complex Gaussian noise plus two plane waves from random directions at three
-times the noise amplitude, scaled and rounded to 12 bits, and 8 plane-wave
-steering vectors from random directions. The error is P / P_double - 1. It is
-mostly positive, because RSQRT always lies below 2^26 / sqrt(d), which makes
-every y(j) small and P large.
+The double-precision comparison uses 6 gates for each row in the tests, each
+of unit complex Gaussian noise plus two plane waves from random directions at
+three times the noise amplitude, scaled and rounded to 12 bits, and 8
+plane-wave steering vectors from random directions. Each row is seeded with
+pulses * 7 + F. The error is P / P_double - 1. It is mostly positive, because
+RSQRT always lies below 2^26 / sqrt(d), which makes every y(j) small and P
+large.
+
+The row of 64 pulses at F = 655 is given for 1,000 gates (8,000 pixels) with
+the test's seed 1103, so the test's six gates, whose largest error is 2.2e-3,
+are the first of them. The command below, run from the repository root, gives
+that row in about 20 seconds::
+
+   python3 scripts/brightness_error.py --gates 1000
 
 .. list-table::
    :header-rows: 1
@@ -233,72 +241,84 @@ every y(j) small and P large.
    * - pulses
      - F
      - noise amplitude (LSB)
+     - gates
      - mean
      - rms
      - largest
    * - 255
      - 6,554
      - 400
+     - 6
      - 2.3e-4
      - 2.5e-4
      - 3.9e-4
    * - 64
      - 655
      - 200
-     - 1.0e-3
+     - 1,000
      - 1.1e-3
-     - 2.2e-3
+     - 1.2e-3
+     - 4.3e-3
    * - 64
      - 1
      - 200
+     - 6
      - 1.6e-3
      - 1.7e-3
      - 3.3e-3
    * - 16
      - 655
      - 50
+     - 6
      - 1.4e-3
      - 1.7e-3
      - 4.0e-3
    * - 15
      - 4,096
      - 200
+     - 6
      - 4.7e-4
      - 5.0e-4
      - 7.9e-4
    * - 15
      - 256
      - 200
+     - 6
      - 4.2e-3
      - 4.8e-3
      - 1.2e-2
    * - 15
      - 64
      - 200
+     - 6
      - 2.0e-2
      - 2.5e-2
      - 6.1e-2
    * - 15
      - 1
      - 200
+     - 6
      - 1.2
      - 1.3
      - 2.6
    * - 4
      - 256
      - 200
+     - 6
      - 5.8e-3
      - 7.0e-3
      - 1.4e-2
    * - 4
      - 64
      - 200
+     - 6
      - 1.8e-2
      - 2.1e-2
      - 4.2e-2
    * - 4
      - 1
      - 200
+     - 6
      - 0.26
      - 0.35
      - 0.83
@@ -329,17 +349,17 @@ during imaging. Scan and test mode are not modelled.
 Open points
 -----------
 
-1. The reciprocal square root is less accurate than the specification states.
-   Over every input the seed error reaches 8.9% (the specification says about
-   6%), and after two Newton-Raphson steps RSQRT lies up to 2.45 * 10^-4 below
-   2^26 / sqrt(d) (the specification says below 5 * 10^-5). This error
-   dominates the brightness error. In a copy of the model with RSQRT replaced
-   (not part of the tests), the largest error of the 64-pulse row at F = 655
-   fell from 2.2 * 10^-3 to 3.6 * 10^-4 with an exact reciprocal square root,
-   and to 3.8 * 10^-4 with a third Newton-Raphson step, whose own error is
+1. After two Newton-Raphson steps RSQRT lies up to 2.45 * 10^-4 below
+   2^26 / sqrt(d), and this error dominates the brightness error. At 64 pulses
+   and F = 655 the brightness error over 1,000 gates (seed 1103, 8,000 pixels)
+   is 1.1 * 10^-3 on average and up to 4.3 * 10^-3, and 3.3% of the pixels lie
+   above 2.2 * 10^-3. In a copy of the model with RSQRT replaced (not part of
+   the tests), the largest error of the test's six gates for that row fell from
+   2.2 * 10^-3 to 3.6 * 10^-4 with an exact reciprocal square root, and to
+   3.8 * 10^-4 with a third Newton-Raphson step, whose own error is
    4.2 * 10^-5 and is then limited by the 2^-15 scale of r(j) at large pivots.
-   The proposal is a third step if the column recursion's 17 cycles allow it,
-   and otherwise the measured figures in the specification.
+   The specification keeps two steps, which is what the column recursion's
+   17 cycles allow, and gives the measured error.
 2. A gate with fewer snapshots than channels is imaged poorly at small loads,
    because its weak pivots lie within a few LSB of lambda, which is only 32 to
    64 at F = 1. The largest errors found with 15 pulses were 2.6 at F = 1,
@@ -359,11 +379,7 @@ Open points
    gets ERROR in both regions. A START while BUSY is set is ignored. FRAMES
    wraps from 65,535 to 0. The proposal is that the interface description state
    each of these.
-6. STATUS.CLAMP, ZERO and ZERO_NORM are taken as set when any gate of the frame
-   had a clamped pivot, when any gate was all zero or never written, and when
-   any pixel had a zero norm. The interface description names the bits
-   without saying this.
-7. The squared norm N is taken as the sum of the terms
+6. The squared norm N is taken as the sum of the terms
    ((re y(j))^2 + (im y(j))^2) >> 10, each shifted on its own, following the
    rule that every product term is shifted once. A shift of the whole sum would
    give a result up to 15 larger. The proposal is that the specification say

@@ -28,7 +28,9 @@ Accumulate
    For ``PULSES`` pulses (1 to 255) every gate snapshot of the window
    (gates ``WIN_START`` to ``WIN_START`` + 15 of each pulse) is added into the
    gate's 128 covariance entries. Gates outside the window are consumed and
-   dropped at one beat a cycle.
+   dropped at one beat a cycle, except that the beat after a window gate's
+   last beat can wait up to 24 cycles while the accumulator lanes finish the
+   gate before it.
 
 Process
    Gate g is loaded and factored into factor memory g mod 2 while the solver
@@ -36,8 +38,10 @@ Process
    factorization of a gate take at most 2,000 cycles and imaging takes
    136 * ceil(256 / LANES) = 5,848 cycles, so the lanes never wait after gate 0.
 
-After gate 15 the frame is done: ``STATUS.DONE`` and, if enabled, ``irq`` are
-set. With ``CTRL.CONT`` set the next frame starts at once.
+The frame is done once the last pixel of gate 15 has been taken.
+``STATUS.DONE`` is set at most 42 clk cycles after that pixel's handshake,
+and ``irq`` follows if enabled. With ``CTRL.CONT`` set the next frame starts
+at once.
 
 Pulses and beats
 ~~~~~~~~~~~~~~~~
@@ -191,8 +195,10 @@ the approximation err in the same direction), and after the two steps r lies
 up to 2.45 * 10^-4 below 2^26 / sqrt(d). Two steps are what the 17-cycle column
 recursion allows (each step is three dependent products of about two cycles
 each at the slow corner). The error acts as a slightly smaller pivot and
-dominates the brightness error, which stays below 2.2 * 10^-3 relative to a
-double-precision computation over the model's random gates.
+dominates the brightness error relative to a double-precision computation.
+Over 1,000 of the reference model's random gates at 64 pulses and F = 655
+(seed 1103, 8,000 pixels), that error is 1.1 * 10^-3 on average and up to
+4.3 * 10^-3, and 3.3% of the pixels lie above 2.2 * 10^-3.
 
 Forward substitution
 ~~~~~~~~~~~~~~~~~~~~
