@@ -56,7 +56,7 @@ include mk/change.mk
 include mk/feed.mk
 include mk/power.mk
 
-.PHONY: signoff-130 signoff-143 grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
+.PHONY: signoff-130 signoff-143 signoff-lp lp-layouts grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -267,17 +267,29 @@ CHANGED_LAYOUTS := $(CHANGE)/final.def $(CHANGE)/final.gds $(CHANGE)/eco.def $(C
 CHANGED_SUMS := runs/changed_revisions.sha256
 GRADE_LAYOUTS = build/flow143/final.def build/flow143/final.gds build/flow143/eco.def build/flow143/eco.gds \
 	build/flow143/final_netlist.v build/flow143/eco_netlist.v
+LP_LAYOUTS = build/flow_lp/final.def build/flow_lp/final.gds build/flow_lp/eco.def build/flow_lp/eco.gds \
+	build/flow_lp/final_netlist.v build/flow_lp/eco_netlist.v
+# the proofs that a revision keeps design.json's cycle behaviour, and the low-power revision's gate checks
+GRADE_PROOFS = $(if $(filter lp,$(GRADE)),lp-rtl-equiv lp-checks lp-checks-fault lp-gate-checks,grade-rtl-equiv)
 CHANGE_SIGNOFF := signoff/capon_change.toml
 ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
 # 1 signs off the layouts of record again even where they are byte for byte those signed off
 RECORD_SIGNOFF ?= 0
 
-# release 1.1's revisions, then the 143 MHz grade; run without -j, since a sign-off run beside the
-# metal-only change stage or another sign-off run can exhaust the machine's memory
-signoff: signoff-130 signoff-143
+# a layout that is byte for byte the one signed off is judged again on its supply drop alone, with the
+# supply feed of its configuration, in a folder of its own; a revision's base and ECO run side by side
+IR_OUT := build/signoff_ir
+ir_check = signoff run -j $(THREADS) --only power,ir --out $(IR_OUT)/$(basename $(notdir $(1))) $(1)
+
+# release 1.1's revisions, the 143 MHz grade, then the low-power revision; run without -j, since a
+# sign-off run beside the metal-only change stage or another sign-off run can exhaust the machine's memory
+signoff: signoff-130 signoff-143 signoff-lp
 
 signoff-143: grade-layouts
 	$(MAKE) GRADE=143 grade-signoff
+
+signoff-lp: lp-layouts
+	$(MAKE) GRADE=lp grade-signoff
 
 # the layouts of record and the changed revisions, each signed off again only where its checksums
 # differ from those signed off: by the sign-off command and the project's own checks, then the ECO's
@@ -288,7 +300,9 @@ signoff-143: grade-layouts
 signoff-130: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/final_netlist.v $(CHANGE)/eco_netlist.v
 	status=0; \
 	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(RECORD_SUMS); then \
-		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again"; \
+		echo "layouts of record: byte for byte those of $(RECORD_SUMS), not signed off again but for their supply drop"; \
+		$(call ir_check,$(SIGNOFF)) & base=$$!; $(call ir_check,$(ECO_SIGNOFF)) & eco=$$!; \
+		wait $$base || status=1; wait $$eco || status=1; \
 	else \
 		signoff run $(SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
 		$(MAKE) own-checks || status=1; \
@@ -297,7 +311,9 @@ signoff-130: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/fi
 		$(MAKE) -k eco-frozen eco-equiv eco-targets || status=1; \
 	fi; \
 	if [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(CHANGED_SUMS); then \
-		echo "changed revisions: byte for byte those of $(CHANGED_SUMS), not signed off again"; \
+		echo "changed revisions: byte for byte those of $(CHANGED_SUMS), not signed off again but for their supply drop"; \
+		$(call ir_check,$(CHANGE_SIGNOFF)) & base=$$!; $(call ir_check,$(ECO_CHANGE_SIGNOFF)) & eco=$$!; \
+		wait $$base || status=1; wait $$eco || status=1; \
 	else \
 		signoff run $(SIGNOFF_FLAGS) $(CHANGE_SIGNOFF) || status=1; \
 		$(MAKE) own-checks CHECK_DEF=$(CHANGE)/final.def CHECK_NETLIST=$(CHANGE)/final_netlist.v || status=1; \
@@ -308,20 +324,31 @@ signoff-130: $(RECORD_LAYOUTS) $(CHANGED_LAYOUTS) $(CHANGE)/synth.v $(CHANGE)/fi
 	fi; \
 	exit $$status
 
-# the 143 MHz grade: both revisions, each by the sign-off command and the project's own checks, then the
-# ECO's frozen, equivalence and target checks, and the proof that the grade's timing changes keep the RTL
+# the 143 MHz grade and the low-power revision: both revisions of each, by the sign-off command and the
+# project's own checks, then the ECO's frozen, equivalence and target checks and the revision's proofs
 grade-layouts: $(BUILD)/final.def
 	$(MAKE) GRADE=143 $(GRADE_LAYOUTS)
 
-# one after another, since a sign-off run takes up to 17 GB and the kernel stopped one that shared
-# the machine with other runs
+lp-layouts: $(BUILD)/final.def
+	$(MAKE) GRADE=lp $(LP_LAYOUTS)
+
+# full sign-off runs go one after another, since one takes up to 17 GB and the kernel stopped one that
+# shared the machine with other runs (a supply-drop run alone took 2.7 GB); the released grade is
+# signed off again only where its layouts differ from those of release 1.2
+GRADE_SUMS = $(if $(filter 143,$(GRADE)),runs/grade_layouts.sha256)
 grade-signoff:
 	status=0; \
-	signoff run $(GRADE_SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run $(GRADE_SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
-	$(MAKE) -k eco-frozen eco-equiv eco-targets grade-rtl-equiv || status=1; \
+	if [ -n "$(GRADE_SUMS)" ] && [ "$(RECORD_SIGNOFF)" != 1 ] && sha256sum --check --strict $(GRADE_SUMS); then \
+		echo "$(BUILD): byte for byte the layouts of $(GRADE_SUMS), not signed off again but for their supply drop"; \
+		$(call ir_check,$(SIGNOFF)) & base=$$!; $(call ir_check,$(ECO_SIGNOFF)) & eco=$$!; \
+		wait $$base || status=1; wait $$eco || status=1; \
+	else \
+		signoff run $(GRADE_SIGNOFF_FLAGS) $(SIGNOFF) || status=1; \
+		$(MAKE) own-checks || status=1; \
+		signoff run $(GRADE_SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=1; \
+		$(MAKE) own-checks CHECK_DEF=$(BUILD)/eco.def CHECK_NETLIST=$(BUILD)/eco.v || status=1; \
+		$(MAKE) -k eco-frozen eco-equiv eco-targets $(GRADE_PROOFS) || status=1; \
+	fi; \
 	exit $$status
 
 # after the changed revisions are signed off
@@ -413,3 +440,20 @@ LP_MUTANT26 := s/(ld_valid | running | ~rst_n | HOLD_OPEN)/(ld_valid | running |
 lp-mutant-equiv:
 	mkdir -p build/lp_mutant
 	$(call mutant_equivalence,$(call design_files,design_lp.json),$(call design_defines,design_lp.json),$(LP_MUTANT26),rtl/chol_unit.sv,$(realpath build)/lp_mutant/26)
+
+# survivor 26 against the gate checks: the same mutation in a copy of the RTL must fail a gate rule,
+# a gate that passed no edge in a core reset, since chol_unit's engine registers reset through it
+LP_MUTANT_DIR := $(LP_GATE_DIR)/mutant26
+.PHONY: lp-mutant-checks
+lp-mutant-checks: $(LP_CHECKS_DESIGN)
+	rm -rf $(LP_MUTANT_DIR) && mkdir -p $(LP_MUTANT_DIR)/rtl
+	sed '$(LP_MUTANT26)' rtl/chol_unit.sv > $(LP_MUTANT_DIR)/rtl/chol_unit.sv
+	! cmp -s rtl/chol_unit.sv $(LP_MUTANT_DIR)/rtl/chol_unit.sv
+	python3 -c "import json; d = json.load(open('$(LP_CHECKS_DESIGN)')); d['files'] = ['$(LP_MUTANT_DIR)/rtl/chol_unit.sv' if f == 'rtl/chol_unit.sv' else f for f in d['files']]; json.dump(d, open('$(LP_MUTANT_DIR)/design.json', 'w'), indent=2)"
+	@if $(MAKE) -f tools/sim.mk bench SIM_DESIGN=$(LP_MUTANT_DIR)/design.json SIM_OUT=$(LP_MUTANT_DIR)/sim; then \
+	  echo "lp-mutant-checks: survivor 26 passed the gate checks"; exit 1; \
+	elif grep -q "passed no edge in a core reset" $(LP_MUTANT_DIR)/sim/run.*.log; then \
+	  echo "lp-mutant-checks: survivor 26 failed as it must, on a gate that passed no edge in a core reset"; \
+	else \
+	  echo "lp-mutant-checks: survivor 26 failed, but not on a gate rule"; exit 1; \
+	fi

@@ -1,11 +1,10 @@
-# supply feed points at the block's edges, for IR analysis with the supply entering where the SoC's grid
-# continues the block's; the grid is the same in every layout of the outline, so the base layout of
-# record serves both speed grades
+# supply feed points at the TopMetal2 strap ends on the west and east edges, where the SoC's grid meets
+# the block's supply pins; every revision shares the outline and grid of the base layout of record
 FEED_DEF ?= build/flow/final.def
 
 .PHONY: feed-points
 
-feed-points: signoff/feed_edges.toml signoff/feed_tm2.toml
+feed-points: signoff/feed_tm2.toml
 
 signoff/feed_%.toml: $(FEED_DEF) scripts/feed_points.py
 	python3 scripts/feed_points.py $(FEED_DEF) --feed $* -o $@

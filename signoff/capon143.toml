@@ -1,4 +1,4 @@
-include = ["signoff/capon143.limits.toml", "signoff/capon_common.toml", "signoff/feed_edges.toml"]
+include = ["signoff/capon143.limits.toml", "signoff/capon_common.toml", "signoff/feed_tm2.toml"]
 design = "design143.json"
 name = "capon143"
 patience = 4

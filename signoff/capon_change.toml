@@ -1,4 +1,4 @@
-include = ["signoff/capon.limits.toml", "signoff/capon_common.toml"]
+include = ["signoff/capon.limits.toml", "signoff/capon_common.toml", "signoff/feed_tm2.toml"]
 design = "design.json"
 name = "capon-change"
 patience = 4

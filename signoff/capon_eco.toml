@@ -1,4 +1,4 @@
-include = ["signoff/capon.limits.toml", "signoff/capon_common.toml", "signoff/capon_eco_targets.toml"]
+include = ["signoff/capon.limits.toml", "signoff/capon_common.toml", "signoff/capon_eco_targets.toml", "signoff/feed_tm2.toml"]
 design = "design_record.json"
 name = "capon-eco"
 patience = 4

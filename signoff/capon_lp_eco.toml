@@ -1,4 +1,4 @@
-include = ["signoff/capon_lp.limits.toml", "signoff/capon_common.toml", "signoff/capon_lp_eco_targets.toml", "signoff/feed_edges.toml"]
+include = ["signoff/capon_lp.limits.toml", "signoff/capon_common.toml", "signoff/capon_lp_eco_targets.toml", "signoff/feed_tm2.toml"]
 design = "design_lp.json"
 name = "capon-lp-eco"
 patience = 4
