@@ -270,7 +270,7 @@ GRADE_LAYOUTS = build/flow143/final.def build/flow143/final.gds build/flow143/ec
 LP_LAYOUTS = build/flow_lp/final.def build/flow_lp/final.gds build/flow_lp/eco.def build/flow_lp/eco.gds \
 	build/flow_lp/final_netlist.v build/flow_lp/eco_netlist.v
 # the proofs that a revision keeps design.json's cycle behaviour, and the low-power revision's gate checks
-GRADE_PROOFS = $(if $(filter lp,$(GRADE)),lp-rtl-equiv lp-checks lp-checks-fault lp-gate-checks,grade-rtl-equiv)
+GRADE_PROOFS = $(if $(filter lp,$(GRADE)),lp-rtl-equiv lp-checks lp-checks-fault lp-mutant-checks lp-gate-checks,grade-rtl-equiv)
 CHANGE_SIGNOFF := signoff/capon_change.toml
 ECO_CHANGE_SIGNOFF := signoff/capon_eco_change.toml
 # 1 signs off the layouts of record again even where they are byte for byte those signed off
