@@ -399,7 +399,11 @@ to its own setup slack and reports the leads.
 
 They run beside the description's bench and not in it: the sign-off command's
 design check refuses a bench that reaches inside the design (``bind``), and
-failed capon-lp on it when the checks were among the bench files.
+failed capon-lp on it when the checks were among the bench files. For the
+same reason the sign-off command's mutant check cannot see them, and its
+survivor 26 stays open under a 'tool:' row in signoff/pending, with
+``make lp-mutant-checks`` standing in: it applies the mutation to a copy of
+the RTL and passes only when the checks fail on a gate rule.
 
 Each was seen to fail:
 
@@ -414,11 +418,11 @@ Each was seen to fail:
      - ``u_snap_in.u_chan_gate`` passed no edge in the 13-cycle core reset,
        at 104 ns (before snap_in's reset loads were left out under
        CAPON_LP_OPEN: ``u_snap_in.u_pipe_gate`` open at 165.4 ns while idle)
-   * - lp-checks
+   * - lp-checks (``make lp-mutant-checks``)
      - survivor 26's mutation (the reset term of chol_unit's engine gate
-       inverted)
+       inverted), in a copy of the RTL
      - ``u_chol_unit.u_unit_gate.u_cell`` passed no edge in a core reset of
-       13 cycles, at 104 ns
+       13 cycles, at 104 ns, in each of the nine runs
    * - lp-gate-checks
      - trial A's synthesized netlist, without the load_unit and engine gates
      - "no clock gate u_chol_unit.u_unit_gate.u_cell in the design"

@@ -320,15 +320,15 @@ before the grade was built.
        and fails without the stage (``make reset-bound-fault``: 5 reads at
        34.52 ns got OKAY).
    * - 16: The IR estimate was half the real drop with the supply at the
-       TopMetal2 straps' ends alone.
+       TopMetal2 straps' ends alone, the block's only supply pins.
      - high
-     - Both grade configurations feed each rail at the block's edges
-       (signoff/feed_edges.toml, written by scripts/feed_points.py). The
-       TopMetal2-only feed ran as an analysis, and the integration notes
-       state the feed that the block needs.
-     - the IR check of capon143 and capon143-eco with the edge feed (1.163%
-       and 1.164% in the release 1.2 run), and the analyses
-       capon143-feed-tm2 (1.82%) and capon-change-feed-tm2 (1.64%)
+     - Every sign-off configuration feeds each rail at the 32 TopMetal2
+       strap ends alone (signoff/feed_tm2.toml, written by
+       scripts/feed_points.py), and ``make signoff`` judges a layout that it
+       does not sign off again on its power and IR checks. The integration
+       notes give each revision's drop and the share left to the SoC's grid.
+     - the IR check of all eight configurations: 1.643% (release 1.1),
+       1.794% (the grade), 1.380% (the low-power revision) on VDD
        (runs/supply_feed.rst)
    * - 17: One frozen table cannot serve the drop-in and the ECO, since the
        ECO's 3% goal counts changes from its start.

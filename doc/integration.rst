@@ -91,9 +91,8 @@ layers wherever the block uses it, so the top should route no signal across
 the block.
 
 VDD and VSS are the TopMetal2 straps of the block's grid, 2.2 um wide at a
-75.6 um pitch. The top must connect every strap. The static drop that sign-off
-reads assumes that the block is fed at all of its TopMetal2 straps, and the
-drop with the feed that the SoC's grid gives is in "Supply feed" below.
+75.6 um pitch. The top must connect every strap at both ends, as "Supply feed"
+below describes.
 
 Supply feed
 -----------
@@ -106,36 +105,74 @@ The SoC's grid must meet both ends of every strap, on the west and the east
 edge. The vertical TopMetal1 straps beneath them are not pins, and the
 abstract shows TopMetal1 only as a blockage.
 
-With the supply entering at the TopMetal2 ends alone, the block's static drop
-is within the specification's 3% on both rails:
+Every revision is signed off with the supply entering at these strap ends
+alone, 32 points a rail (signoff/feed_tm2.toml). The specification's 3% of
+static drop per rail covers the block and the SoC's grid together, since their
+drops add, so the SoC's grid must deliver the strap ends within the share that
+the block leaves, which the last column gives for the worse rail. The drops
+are those of the sign-off command's IR check at the workload's power, typical
+corner (1.2 V), from the runs of runs/supply_feed.rst:
 
 .. list-table::
    :header-rows: 1
 
    * - revision
+     - configuration
      - power
      - VDD
      - VSS
-     - run
-   * - release 1.1, changed base revision
+     - left to the SoC's grid
+   * - 130 MHz base, error interrupt (release 1.1)
+     - capon-change
      - 117.0 mW
-     - 1.64% (19.7 mV)
-     - 1.62% (19.4 mV)
-     - capon-change-feed-tm2
-   * - 143 MHz grade, first routed layout
-     - 127.1 mW
-     - 1.82% (21.8 mV)
-     - 1.81% (21.7 mV)
-     - capon143-feed-tm2
+     - 1.643% (19.7 mV)
+     - 1.617% (19.4 mV)
+     - 1.35%
+   * - 130 MHz ECO, error interrupt (release 1.1)
+     - capon-eco-change
+     - 117.0 mW
+     - 1.643% (19.7 mV)
+     - 1.617% (19.4 mV)
+     - 1.35%
+   * - 130 MHz base layout of record
+     - capon
+     - 117.0 mW
+     - 1.643% (19.7 mV)
+     - 1.617% (19.4 mV)
+     - 1.35%
+   * - 130 MHz ECO layout of record
+     - capon-eco
+     - 117.0 mW
+     - 1.643% (19.7 mV)
+     - 1.617% (19.4 mV)
+     - 1.35%
+   * - 143 MHz base (release 1.2)
+     - capon143
+     - 127.4 mW
+     - 1.794% (21.5 mV)
+     - 1.768% (21.2 mV)
+     - 1.20%
+   * - 143 MHz ECO (release 1.2)
+     - capon143-eco
+     - 127.4 mW
+     - 1.794% (21.5 mV)
+     - 1.768% (21.2 mV)
+     - 1.20%
+   * - low-power base (release 1.3)
+     - capon-lp
+     - 92.4 mW
+     - 1.380% (16.6 mV)
+     - 1.369% (16.4 mV)
+     - 1.62%
+   * - low-power ECO (release 1.3)
+     - capon-lp-eco
+     - 92.4 mW
+     - 1.380% (16.6 mV)
+     - 1.369% (16.4 mV)
+     - 1.62%
 
-The worst point lies near the middle of the strip, and the SoC's own drop up
-to the strap ends adds to it, so the SoC's grid must deliver the strap ends
-within 1.18% of the supply for the grade and 1.36% for release 1.1. Feeding
-the TopMetal1 ends on the north and south edges as well would take the drop of
-release 1.1 to 1.07% on VDD and 1.06% on VSS (capon-change-feed-edges), but
-only the 22 VDD and 23 VSS TopMetal1 straps in the westmost 400 um and the
-eastmost 1,270 um reach those edges, and none of them is a pin. The records
-of these runs are in runs/supply_feed.rst.
+The worst point lies near the middle of the block's length, where the path
+from both ends is longest.
 
 Clocks, resets and test
 -----------------------
@@ -207,10 +244,8 @@ compares its ports, pins, pin order and outline with release 1.1's base layout
 of record. Both revisions are delivered, the base and the ECO revision, and
 ``make GRADE=143 handoff`` writes their views to ``build/handoff143`` (their
 SHA-256 sums from the release build are in runs/handoff_1_2.sha256). The
-supply must reach the TopMetal2 strap ends on the west and east edges, as for
-release 1.1 (see "Supply feed"); with that feed alone the grade's drop is
-1.82%, so the SoC's grid must deliver the strap ends within 1.18% of the
-supply.
+supply enters at the TopMetal2 strap ends on the west and east edges, as for
+release 1.1 (see "Supply feed").
 
 .. list-table::
    :header-rows: 1
@@ -236,12 +271,6 @@ supply.
    * - supply feed
      - TopMetal2 strap ends, west and east
      - the same
-   * - static drop, supply at the edges (sign-off)
-     - 1.07% VDD, 1.06% VSS (analysis)
-     - 1.163% VDD, 1.164% VSS
-   * - static drop, TopMetal2 ends alone
-     - 1.64% VDD, 1.62% VSS
-     - 1.82% VDD, 1.81% VSS (the grade's first routed layout)
 
 Every budget of the schedule is in clk cycles, so the imaging rate scales with
 the clock. The one difference in behaviour is the core-alive flag, which the
@@ -301,7 +330,5 @@ Idle power, the block waiting for a frame with its clocks running, is about
 clock tree and the registers that stay on it, the steering SRAMs' wrapper
 registers (4.6 mW) among them. A frame costs about 127 uJ.
 
-The supply feed is that of release 1.1 (see "Supply feed"): the TopMetal2
-strap ends on the west and east edges, with the TopMetal1 ends on the north and
-south edges as sign-off takes them; at 92.4 mW the static drop is 0.856% of
-the supply (capon-lp and capon-lp-eco).
+The supply feed is that of release 1.1, the TopMetal2 strap ends on the west
+and east edges, and the revision's drop is in "Supply feed".

@@ -425,6 +425,17 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.10 (92.40 mW)
+   * - `Supply feed <supply_feed.rst>`_, the eight signed-off layouts on the
+       TopMetal2 strap ends (power and IR checks alone)
+     - as signed off
+     - sign-off, power and IR
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as signed off (worst VDD drop 1.643%, 1.794% and 1.380% for release
+       1.1, the grade and the low-power revision)
 
 The low-power revision's routed base layout (``build/flow_lp``, the run of
 runs/low_power.rst):

@@ -1,10 +1,12 @@
 Supply feed at the block's edges
 ================================
 
-The block's supply pins are its TopMetal2 straps, and the sign-off of every
-revision feeds each rail over the whole length of those straps. In the SoC the
-supply can only enter where the SoC's grid meets the block's straps at the
-block's edges, so the static drop was read again with the feed points there.
+The block's supply pins are its TopMetal2 straps, and release 1.1's sign-off
+fed each rail over the whole length of those straps. In the SoC the supply can
+only enter where the SoC's grid meets the block's straps at the block's edges,
+so the static drop was read again with the feed points there, and every
+sign-off now feeds the TopMetal2 strap ends alone ("Sign-off on the TopMetal2
+ends" below).
 scripts/feed_points.py writes the feed points from a routed DEF (``make -f
 mk/feed.mk feed-points``, from the base layout of record):
 
@@ -154,6 +156,98 @@ The SoC's own drop up to the strap ends adds to these figures. With the
 TopMetal2 ends alone the grade leaves 1.18 points of the 3% for the SoC's
 grid, and release 1.1 leaves 1.36 points.
 
+Sign-off on the TopMetal2 ends
+------------------------------
+
+Since commit e859c2d every sign-off configuration feeds each rail at the 32
+TopMetal2 strap ends alone (signoff/feed_tm2.toml). The sign-offs before it
+fed the grade and the low-power revision at the edges as well (TopMetal1 ends
+on the north and south edges, which are not pins), and release 1.1's
+revisions along the whole length of every TopMetal2 strap, so their figures
+(0.108% / 0.099% for release 1.1, 1.163% / 1.164% for the grade, 0.856% for
+the low-power revision) rested on feeds that the SoC cannot make. The edge
+feed file and the three analysis configurations above were removed.
+
+scripts/feed_points.py, run on the final and ECO DEF of release 1.1's layouts
+of record, of the grade and of the low-power revision, wrote the same 64
+points as signoff/feed_tm2.toml for each, so one file serves every revision.
+A layout that ``make signoff`` does not sign off again, because it is byte for
+byte the one signed off, is judged on its power and IR checks alone
+(``signoff run --only power,ir``, an output folder of its own, base and ECO
+side by side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - configuration, run
+     - power
+     - VDD
+     - VSS
+     - worst VDD point
+   * - release 1.1, base layout of record
+     - capon, working build of e859c2d and release run of 2508d51
+     - 117.02 mW
+     - 1.6432%, 19.7 mV
+     - 1.6173%, 19.4 mV
+     - clkbuf_7_0_0_clk (2973.84, 794.31)
+   * - release 1.1, ECO layout of record
+     - capon-eco, release run of 2508d51
+     - 117.02 mW
+     - 1.6434%, 19.7 mV
+     - 1.6174%, 19.4 mV
+     - _251185_ (2980.68, 793.50)
+   * - release 1.1, changed base revision
+     - capon-change, release run of 2508d51
+     - 117.02 mW
+     - 1.6432%, 19.7 mV
+     - 1.6173%, 19.4 mV
+     - _251185_ (2980.68, 793.50)
+   * - release 1.1, changed ECO revision
+     - capon-eco-change, release run of 2508d51
+     - 117.02 mW
+     - 1.6434%, 19.7 mV
+     - 1.6174%, 19.4 mV
+     - _251185_ (2980.68, 793.50)
+   * - release 1.2, 143 MHz base
+     - capon143, working build of e859c2d
+     - 127.37 mW
+     - 1.7938%, 21.5 mV
+     - 1.7677%, 21.2 mV
+     - clkbuf_9_33__f_clk (3250.54, 680.89)
+   * - release 1.2, 143 MHz ECO
+     - capon143-eco, working build of e859c2d
+     - 127.38 mW
+     - 1.7938%, 21.5 mV
+     - 1.7677%, 21.2 mV
+     - clkbuf_9_33__f_clk (3250.54, 680.89)
+   * - low-power base
+     - capon-lp, working build of e859c2d
+     - 92.40 mW
+     - 1.3796%, 16.6 mV
+     - 1.3692%, 16.4 mV
+     - _204904_ (3116.03, 710.95)
+   * - low-power ECO
+     - capon-lp-eco, working build of e859c2d
+     - 92.40 mW
+     - 1.3797%, 16.6 mV
+     - 1.3692%, 16.4 mV
+     - _204904_ (3116.03, 710.95)
+
+Every layout was rebuilt from its committed files in this session and was
+byte for byte the one signed off (runs/layouts_of_record.sha256,
+runs/changed_revisions.sha256, runs/grade_layouts.sha256, and the low-power
+GDS of runs/handoff_lp_working.sha256). Each report notes "static, with ideal
+supplies: VDD at the 32 points of power.sources; VSS at the 32 points of
+power.sources". Every figure lies under 3%, so nothing is pending. The grade
+leaves the SoC's grid the least, 1.20 points of the 3%, against 1.35 for
+release 1.1 and 1.62 for the low-power revision. capon gave the same figures
+to the last digit in both runs.
+
+A run took 15 to 20 min for power and 27 to 33 min for IR at 8 threads with a
+second run beside it (4 threads with three beside it in the working build),
+and 2.7 GB at most.
+
 Release 1.0 and release 1.1
 ---------------------------
 
@@ -192,9 +286,6 @@ worst case seen is a sixth of the limit, so the grid stays as it is.
 Not run
 -------
 
-* The TopMetal2-only feed on the grade's released layouts (the grade's sign-off runs feed at
-  the edges, 1.163% and 1.164% in the release build of ``2cd4bf4``, worst at the clock
-  buffer clkbuf_8_100__f_clk at x 2,570 um).
 * The whole-strap feed on release 1.1's changed base revision was not run
   again. Its figures and the worst point's place are not in the release
   record, so the place of release 1.1's worst VDD point is not known.
