@@ -55,6 +55,7 @@ include tools/flow.mk
 include mk/change.mk
 include mk/feed.mk
 include mk/power.mk
+include mk/drc.mk
 
 .PHONY: signoff-130 signoff-143 signoff-lp lp-layouts grade-layouts grade-signoff changed-checksums grade-rtl-equiv synth floorplan place cts grt route final eco handoff picture early check slack routing equiv eco-frozen eco-equiv change-equiv signoff record-checksums ci
 .DELETE_ON_ERROR:
