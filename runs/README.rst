@@ -425,6 +425,16 @@ every SRAM figure rests on the kit's Liberty views.
      - 0
      - 0
      - 3.10 (92.40 mW)
+   * - `Release 1.3 <release_1_3.rst>`_, low-power ECO, sign-off with the
+       release bars (failed on the mutant item alone)
+     - 170,618 (sign-off's count)
+     - sign-off
+     - +0.349
+     - 0
+     - +0.079 (60 ps)
+     - 0
+     - 0
+     - 3.10 (92.40 mW)
    * - `Supply feed <supply_feed.rst>`_, the eight signed-off layouts on the
        TopMetal2 strap ends (power and IR checks alone)
      - as signed off
