@@ -65,9 +65,11 @@ The run started at 13:25 on 15 cores, alone but for the runs named below.
    * - the make run's end, 18:09
      - exit 2: the two sign-off runs of the revision failed (one stopped by
        the kernel), and nothing else
-   * - capon-lp, ``--release``, again in the same build from 17:41, beside
-       the make run's last steps
-     - running at this record's commit
+   * - capon-lp, ``--release``, again in the same build from 17:41 to 18:28,
+       beside the make run's last steps (gate checks and proofs)
+     - SIGNOFF FAIL: 30 passed; failed: mutants; not applicable: rebuilt,
+       levels, faults. Setup +0.349 ns, hold +0.099 ns, 92.40 mW, IR 1.380% /
+       1.369%, record 16 of 16 within 2% of runs/signoff.csv
 
 The mutant check fails both configurations under the release bars, because
 its open item fails there: 25 of 30 caught (83.3%, at least 85%), with
@@ -81,14 +83,25 @@ Sign-off excerpts
 -----------------
 
 runs/release_1_3_signoff.txt holds the check lines and verdicts of capon-lp
-and capon-lp-eco, and the IR lines of the six runs of power and IR alone,
-copied from the run's logs.
+(both runs) and capon-lp-eco, and the IR items of the six runs of power and IR
+alone and of both low-power revisions, copied from the run's logs and reports.
+The verdicts::
+
+   SIGNOFF FAIL capon-lp (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL capon-lp-eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: tool: ...]
 
 Hand-off views
 --------------
 
-``make GRADE=lp handoff`` has not been run in the release build at this
-record's commit.
+``make GRADE=lp handoff THREADS=8`` then ran in the same build, after the
+release run, and wrote the views of both low-power revisions from their DEF in
+12 min (18:31 to 18:43): GDS, abstract LEF, netlists with and without
+supplies, SDC, and SPEF and a Liberty timing model at each of the slow,
+typical and fast corners. Their SHA-256 sums are in runs/handoff_1_3.sha256.
+Every file, the six SPEF files included, has the sum that the same target gave
+in the earlier working build (runs/handoff_lp_working.sha256), so with the
+SPEF's date header left empty the hand-off sums repeat across builds.
 
 What stays open
 ---------------

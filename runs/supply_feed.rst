@@ -222,13 +222,13 @@ side by side).
      - 1.7677%, 21.2 mV
      - clkbuf_9_33__f_clk (3250.54, 680.89)
    * - low-power base
-     - capon-lp, working build of e859c2d
+     - capon-lp, working build of e859c2d and release run of 2508d51
      - 92.40 mW
      - 1.3796%, 16.6 mV
      - 1.3692%, 16.4 mV
      - _204904_ (3116.03, 710.95)
    * - low-power ECO
-     - capon-lp-eco, working build of e859c2d
+     - capon-lp-eco, working build of e859c2d and release run of 2508d51
      - 92.40 mW
      - 1.3797%, 16.6 mV
      - 1.3692%, 16.4 mV
@@ -241,8 +241,8 @@ GDS of runs/handoff_lp_working.sha256). Each report notes "static, with ideal
 supplies: VDD at the 32 points of power.sources; VSS at the 32 points of
 power.sources". Every figure lies under 3%, so nothing is pending. The grade
 leaves the SoC's grid the least, 1.20 points of the 3%, against 1.35 for
-release 1.1 and 1.62 for the low-power revision. capon, capon143 and capon143-eco gave the
-same figures to the last digit in both runs.
+release 1.1 and 1.62 for the low-power revision. capon, both grade revisions and both
+low-power revisions gave the same figures to the last digit in both runs.
 
 A run took 15 to 20 min for power and 27 to 33 min for IR at 8 threads with a
 second run beside it (4 threads with three beside it in the working build),
